@@ -1,0 +1,171 @@
+ODAWARA-SEQ specification
+=========================
+
+ODAWARA-SEQ is the fragment shader sequencer cluster of a discrete GPU. The GPU carries 24 of them. A cluster takes fragment quads, packs them into groups of eight fragments and runs each group's shader program on one of four sequencers. A sequencer keeps up to 16 groups in flight and issues one instruction per cycle from the oldest ready group. Three 256-bit operands leave for the execution lanes below the block for each ALU instruction, and the results come back for write-back. A group that issues a texture fetch waits for the texels while the other groups issue, so the 150-cycle texture latency is hidden. The thread and register organization follows *A Single (Unified) Shader GPU Microarchitecture for Embedded Systems* (the multithreaded shader unit, with 16 threads of four elements and 16 registers each) and *The NVIDIA GeForce 8800 GPU*, Hot Chips 2007 (section Streaming Multiprocessor, on switching thread groups to hide texture latency).
+
+The design is implemented in ASAP7 at 937.5 MHz (1.0667 ns). Each of the four sequencers is one copy of the hardened partition ``fsc_seq``, and the top level ``fsc_cluster`` holds the shared units. Ports and registers are listed in the Interface document.
+
+Levels and clocks
+-----------------
+
+================== ====================================================================================
+Item               Name
+================== ====================================================================================
+partition          ``fsc_seq``, placed four times: ``u_seq0`` (north-west), ``u_seq1`` (north-east), ``u_seq2`` (south-west), ``u_seq3`` (south-east)
+top                ``fsc_cluster``
+core clock         ``clk``, 1.0667 ns. It is half the 1.875 GHz DRAM command clock, divided in the chip's clock controller, so no port sees the fast clock
+ring clock         ``ring_clk``, 5.0 ns, asynchronous to ``clk``
+modes              ``func``, and ``shift`` (scan shift, both clocks at 10.0 ns, ``scan_en`` = 1)
+resets             ``rst_n`` and ``ring_rst_n`` at the top; ``reset_n``, ``ring_reset_n`` and ``config_reset_n`` at a partition
+size parameter     ``fsc_pkg::GROUPS``, groups in flight per sequencer
+================== ====================================================================================
+
+Every flop has a synchronous reset or none, because the kit's scan flop has no reset pin. Setup uncertainty is 32 ps and hold uncertainty 8 ps on every clock in every mode.
+
+Instructions
+------------
+
+An instruction is 64 bits. The sequencer reads the kind, the registers and the export index. It passes the opcode to the lanes unchanged.
+
+=========== ============== ==========================================================================
+Bits        Field          Meaning
+=========== ============== ==========================================================================
+63:60       kind           0 NOP, 1 ALU, 2 TEX, 3 EXPORT, 4 END. Other values are treated as NOP
+59:52       opcode         passed to the lanes with an ALU instruction
+51:48       destination    register written by ALU and TEX
+47:44       source 0
+43:40       source 1
+39:36       source 2
+35:33       source enable  bit 0 for source 0, bit 1 for source 1, bit 2 for source 2
+31:24       export index   EXPORT only
+32, 23:0    reserved       written as 0
+=========== ============== ==========================================================================
+
+================ ==============================================================================================================
+Kind             Operation
+================ ==============================================================================================================
+NOP              takes an issue slot and does nothing else
+ALU              reads the enabled sources and sends them to the lanes with the opcode. The lanes return a 256-bit result for the destination. A disabled source is sent as zero
+TEX              reads source 0 and sends it as the coordinates of a texture request. The texels are written to the destination. The group does not issue again until they are written
+EXPORT           reads source 0 and sends it on the shaded link with the export index and the group's fragment mask
+END              ends the group. It issues only when the group has nothing left in flight (see below)
+================ ==============================================================================================================
+
+Programs are straight-line code that ends with END. A loop in a workload is written out in full. Reading a register that the group has not written since its launch, other than r0 and r1, returns an undefined value, and programs must not do it.
+
+Group life cycle
+----------------
+
+1. The quad distributor pairs two quads of one batch into a group, or launches the last quad of a batch alone as a half group with fragment mask 0x0F. It never pairs quads of different batches.
+2. It launches the group on the enabled sequencer with the most free slots whose ``quad_ready`` is high, the lowest number winning a tie. Free slots are counted from its own launches and the ``group_done_valid`` pulses. A sequencer's ``quad_ready`` is low while it is at its ring group limit.
+3. The launch is two beats on the partition's ``quad_`` link. Beat 0 reserves the lowest free slot and carries r0 of all eight fragments, beat 1 carries r1. Both writes go through the write buffers of banks 0 and 1. The scoreboard bits of r0 and r1 are set at launch and cleared as the writes reach the macros, so no instruction reads them early.
+4. The slot becomes active at beat 1. Its age is its launch order, and its fetch PC is the program start.
+5. The fetch unit refills the slot's two-entry instruction buffer. The selector issues its instructions in program order.
+6. END issues when the buffer head is END, the scoreboard is clear, none of the group's instructions is between selection and its port, and none of its fetches is outstanding. The slot is then free, and ``group_done_valid`` pulses in the next cycle.
+
+Partition pipeline
+------------------
+
+The issue pipeline has one register stage a cycle. Cycle n ends at edge n.
+
+===== ===== ===================================================================================================
+Cycle Stage Work
+===== ===== ===================================================================================================
+1     S     ready vector, age select, grant, scoreboard set and buffer pop, registered at edge 1
+2     A     bank read schedule and conflict check. Addresses enter the macros' input registers at edge 2
+3     R     the address stands at the macro pins. The macro, clocked about 60 ps ahead of its input registers, samples it at edge 3
+4     X     macro output (218 ps typical, 240 ps with the 10% derate) through the crossbar into the operand registers at edge 4
+5     L     the operand registers drive ``lane_operand_*``. They are the port registers
+===== ===== ===================================================================================================
+
+Selection to operands at the lane port is therefore five cycles without bank conflicts. The macro's output is not registered again, which is what keeps the count at five.
+
+Ready and grant
+~~~~~~~~~~~~~~~
+
+A group is ready when it is active, its buffer head is valid, it is not waiting for texels, the operand collector can take an instruction in the next cycle, and its head instruction passes its own test:
+
+========= ====================================================================================================================
+Kind      Test
+========= ====================================================================================================================
+ALU       the scoreboard bits of the enabled sources and of the destination are clear
+TEX       the bits of source 0 and of the destination are clear, and the texture request queue has a credit
+EXPORT    the bit of source 0 is clear, and the export queue has a credit
+END       the whole scoreboard is clear, nothing of the group is in flight between S and its port, and no fetch of it is outstanding
+NOP       always
+========= ====================================================================================================================
+
+The selector grants the oldest ready group by a 16x16 age matrix, sets the destination's scoreboard bit (and the texture wait flag for TEX) and pops the buffer, all in the same cycle. This is the one-cycle loop that lets different groups, or the same group, issue back to back. Credits are taken at grant and returned when the entry leaves its queue, so the queues never stall the pipeline.
+
+Operand collector and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register ``r`` of group ``g`` lives in bank ``r[1:0]`` at row ``{g, r[3:2]}``. Each bank is one single-port 64x256 macro behind ``fsc_bank``. In stage A the collector reads each enabled source from its bank. Sources in different banks are read in one cycle. Sources in one bank take one cycle each (a register named twice is read once), and the collector holds the operands that have arrived until the last one is in. The selector grants only when stage A will be free in the next cycle, which it knows from registered state at the start of the cycle.
+
+Reads win a bank, and a write waits in its bank's four-entry write buffer for a cycle in which the bank is not read. When a buffer holds three or more entries, its oldest write takes the bank instead, and a read of that bank waits in A. Because at most one write a cycle, a lane result, can enter a buffer that holds three or more, and that buffer drains one a cycle, lane results are never refused.
+
+A scoreboard bit is cleared in the cycle its write enters the macro's input registers. A read granted in the next cycle reaches the macro after that write.
+
+Write-back
+~~~~~~~~~~
+
+Three sources write registers: lane results, texture returns and launches. A lane result or texture return whose generation is not the current one is accepted and dropped. A lane result enters its bank's write buffer at once. A texture return enters the return queue, four 64x64 register-file macros holding 64 entries of 256 bits, and leaves it for the bank's write buffer when that buffer has two free entries and no lane result arrives for the bank in that cycle. The texture wait flag of the group clears together with the scoreboard bit of the texel register. Launch writes enter banks 0 and 1 under the same rule as texture returns, checked when beat 0 is accepted.
+
+Fetch
+~~~~~
+
+The top's instruction store has four banks, bank ``pc[1:0]``. In each cycle a sequencer may read one bank only, named by its ``fetch_bank`` input, and the banks rotate so that a group fetching in order gets one instruction a cycle. The fetch unit picks, oldest first, an active group whose next fetch PC lies in that bank, whose buffer entries plus outstanding fetches are fewer than two, and which has not fetched its END. The instruction comes back ``FETCH_LATENCY`` (4) cycles later with its group, is decoded and enters the group's buffer.
+
+Top units
+---------
+
+============================ ===================================================================================================
+Unit                         Operation
+============================ ===================================================================================================
+``fsc_quad_distributor``     pairs and launches quads as above. A store write is held until every group launched before it has ended; a quad waiting for its partner is launched as a half group first
+``fsc_instruction_store``    four 256x64 macros. A store write writes four instructions, one a bank, in one cycle
+``fsc_fetch_crossbar``       in cycle c sequencer p reads bank (c + p) mod 4. It sends each sequencer ``fetch_bank`` for the cycle in which a request of that cycle reaches the banks
+``fsc_texture_router``       round robin over the four request links, adding the sequencer to the tag. A return goes to the sequencer named in its tag
+``fsc_output_router``        round robin over the four shaded links, adding the sequencer
+``fsc_ring_node``            the top's ring node, holding the sequencer enable
+``fsc_reset_sync``           synchronizes ``rst_n`` and ``ring_rst_n`` to both clocks
+============================ ===================================================================================================
+
+Lane links pass through the top as wires, with a buffer at each block port and no register.
+
+Resets
+------
+
+=================================== ============================================================================================================================
+Reset                               Effect
+=================================== ============================================================================================================================
+core reset alone (``rst_n``)        clears every group, queue, buffer and pipeline stage, the distributor's pairing and counters, and the routers. The instruction store keeps its contents and the ring keeps its settings. The generation advances by one when the reset ends
+ring reset alone (``ring_rst_n``)   returns every ring register and its ``clk`` copy to the default, together (``config_reset_n``). Groups in flight go on. The generation is unchanged
+both                                everything above, and the generation returns to 0
+=================================== ============================================================================================================================
+
+The generation is two bits kept by each partition. The lanes and the texture unit are reset with the cluster only when both resets are asserted. After a core reset alone they may still return work issued before it, which carries the older generation and is dropped.
+
+Each clock gate's enable includes its domain's reset, so a synchronous reset reaches the flops behind a closed gate.
+
+Clock gating and the ring
+-------------------------
+
+Each group slot has a clock gate, enabled while the slot is active or being launched, and each bank one, enabled by the bank's read or write. A ring permission only allows an idle slot or bank to stop its clock: the gate enable is the unit's activity, or the reset, or a cleared permission. A lower group limit only stops new launches.
+
+The ring node keeps its registers on ``ring_clk``. A change marks the node pending. When no crossing is in progress, the node copies all its registers into a holding register and toggles a request, which is synchronized into ``clk``. The ``clk`` side loads its copy from the holding register and toggles an acknowledge back. The ring registers and the ``clk`` copies are reset together by the ring reset, on ``ring_reset_n`` and ``config_reset_n``.
+
+Bench lanes and texture unit
+----------------------------
+
+The lanes are outside the block. The testbench's lanes return a result four cycles after the operands (lane latency 4), and its texture unit returns texels 150 cycles after the request. The opcodes that the bench's lanes execute are defined in the reference model (``model/``).
+
+Throughput workload
+-------------------
+
+``+test=throughput`` (group limit 16) and ``+test=throughput12`` (limit 12, set over the ring) run a program of repeated iterations of one TEX and 16 ALU instructions. The first ALU instruction of an iteration reads the texels of the previous TEX, every ALU source was written at least four instructions earlier, and the destinations are spread over all four banks. Each run prints ``FIGURE issue_permille N``, the lowest issue rate of the four sequencers over the measured window, times 1000. The target is 750 at both limits. The bench also prints the rate of a fully dependent loop for information.
+
+Floorplan, clocking and power
+-----------------------------
+
+The first cut follows the plan: a die of about 376 x 289 um (1.30:1), partitions of about 156 x 134 um in a 2x2 array at 54% utilization, a 60 um spine, a 12 um row channel and an 8 um strip of port-buffer rows along the south edge. The sizes are derived again from the first synthesis in the section below.
