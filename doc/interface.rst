@@ -86,7 +86,7 @@ Port                Dir   Width   Meaning
 ``tex_req_data``    out   256     coordinates, the TEX instruction's source 0
 ``tex_req_tag``     out   12      {sequencer[1:0], generation[1:0], group[3:0], register[3:0]}
 ``tex_ret_valid``   in    1
-``tex_ret_ready``   out   1       low while the named sequencer's return queue is full or in reset
+``tex_ret_ready``   out   1       registered. Low in core reset, and while the return buffer at the east edge is nearly full, since returns cross the row channel at one every two cycles
 ``tex_ret_data``    in    256     texel data, written to the tagged register
 ``tex_ret_tag``     in    12      the request's tag, unchanged
 =================== ===== ======= =========================================================================
@@ -124,7 +124,7 @@ Port                         Dir   Width   Meaning
 ``quad_mask``                in    8       fragment mask, 0xFF or 0x0F for a half group, the same on both beats
 ``group_done_valid``         out   1       one-cycle pulse: a group has ended and its slot is free
 ``fetch_bank``               in    2       the store bank that a fetch request accepted in this cycle reads
-``fetch_req_valid``          out   1       raised only when ``fetch_req_pc[1:0]`` equals ``fetch_bank``
+``fetch_req_valid``          out   1       raised only when ``fetch_req_pc[1:0]`` equals ``fetch_bank``. A request that is not accepted is withdrawn, so this link is exempt from the rule that a valid stays high
 ``fetch_req_ready``          in    1       low in reset and in a cycle whose banks a store write takes
 ``fetch_req_pc``             out   10
 ``fetch_req_group``          out   4       returned with the instruction
@@ -132,11 +132,14 @@ Port                         Dir   Width   Meaning
 ``fetch_rsp_data``           in    64      the instruction
 ``fetch_rsp_group``          in    4
 ``tex_req_tag``              out   10      {generation, group, register}
+``tex_ret_ready``            out   1       high whenever the partition is out of core reset
 ``tex_ret_tag``              in    10
 ``shade_group``              out   4
 ``shade_index``              out   8
 ``shade_mask``               out   8
 ============================ ===== ======= ======================================================================
+
+A texture return is never refused out of reset. At most one texture request of each group is outstanding, so at most 16 returns of the current generation are held, and a return of another generation is dropped at the port.
 
 A launch beat 0 is accepted only when a slot is free under the group limit and the write buffers of banks 0 and 1 have two free entries each. The slot is reserved at beat 0, and beat 1 is then accepted in the next cycle that it is valid.
 
@@ -173,14 +176,14 @@ Where requests meet
 Case                                                      Outcome
 ========================================================= ==================================================================================================
 Bank read and bank write in one cycle                     The read takes the bank and the write waits in the write buffer, unless the buffer holds three or more entries: then the write takes the bank and the read waits in the collector.
-Write buffer full                                         Not reachable. A lane result, the only source that is never refused, finds a free entry because a buffer of three or more entries always drains.
+Write buffer full                                         A lane result still enters. A buffer of three or more entries writes one entry every cycle, at most one lane result arrives a cycle, and texture returns and launches enter only with two free entries.
 Lane result and texture return for one bank in one cycle  The lane result enters the write buffer. The return waits in the return queue.
 Lane result and texture return for one register           Not reachable: a register's scoreboard bit is set by one instruction at a time, and a TEX and an ALU that write the same register are ordered by that bit.
 Two writes to one register                                Not reachable for the same reason. A write whose generation is stale is dropped at the port.
 Read of a register in the cycle after its write reaches   The read returns the new value. The scoreboard bit is cleared in the cycle the write enters the macro's input registers.
 the macro's input registers
 Store write and fetch at one address                      Not reachable. The distributor holds a store write until every group launched before it has ended, and launches nothing after it until the write is done.
-Store write and fetch in one cycle                        The store write takes all four banks; ``fetch_req_ready`` is low for that cycle and the request is retried.
+Store write and fetch in one cycle                        The store write takes all four banks and ``fetch_req_ready`` is low for that cycle. Since no group runs during a store write, no request meets it in normal operation.
 Slot freed and launched in one cycle                      The slot is freed by the cycle in which END issues. A launch can reserve it from the next cycle on.
 Group end with a result outstanding                       Not reachable: END issues only when the group's scoreboard is clear, none of its instructions is between selection and the port, and none of its fetches is outstanding.
 Ring write during a crossing                              Kept. The node marks a change pending, and its newest values cross after the acknowledge.

@@ -125,7 +125,7 @@ Unit                         Operation
 ``fsc_quad_distributor``     pairs and launches quads as above. A store write is held until every group launched before it has ended; a quad waiting for its partner is launched as a half group first
 ``fsc_instruction_store``    four 256x64 macros. A store write writes four instructions, one a bank, in one cycle
 ``fsc_fetch_crossbar``       in cycle c sequencer p reads bank (c + p) mod 4. It sends each sequencer ``fetch_bank`` for the cycle in which a request of that cycle reaches the banks
-``fsc_texture_router``       round robin over the four request links, adding the sequencer to the tag. A return goes to the sequencer named in its tag
+``fsc_texture_router``       round robin over the four request links, adding the sequencer to the tag. A return goes to the sequencer named in its tag. Between the router in the spine and the port registers at the east edge, requests and returns travel as two beats of 128 bits, so that both fit the row channel at under 70% of its tracks
 ``fsc_output_router``        round robin over the four shaded links, adding the sequencer
 ``fsc_ring_node``            the top's ring node, holding the sequencer enable
 ``fsc_reset_sync``           synchronizes ``rst_n`` and ``ring_rst_n`` to both clocks
@@ -144,7 +144,11 @@ ring reset alone (``ring_rst_n``)   returns every ring register and its ``clk`` 
 both                                everything above, and the generation returns to 0
 =================================== ============================================================================================================================
 
-The generation is two bits kept by each partition. The lanes and the texture unit are reset with the cluster only when both resets are asserted. After a core reset alone they may still return work issued before it, which carries the older generation and is dropped.
+The generation is two bits kept by each partition. It is 0 while both resets are asserted. Otherwise it advances by one in the first cycle of each core reset, so a return of older work cannot match it from the first cycle after the reset on. After a core reset alone the lanes and the texture unit may still return work issued before it, which carries the older generation and is dropped.
+
+The texture unit is shared across the die and is not reset with the cluster. Both resets together are therefore asserted only at power-up, or once the lanes and the texture unit hold no work of this cluster, since the generation returns to 0 and old texels could match it again. For the same reason at most three core resets may begin within the texture unit's longest return time.
+
+``rst_n`` must stay low for at least four ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk`` cycles, so that every synchronizer sees the reset.
 
 Each clock gate's enable includes its domain's reset, so a synchronous reset reaches the flops behind a closed gate.
 

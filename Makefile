@@ -1,0 +1,25 @@
+# ODAWARA-SEQ build and check targets
+SHELL := /bin/bash
+SIGNOFF_CORES ?= 8
+
+-include flow/flow.mk
+
+.PHONY: lock bench mutants coverage function early check-floorplan ci signoff
+
+lock:
+	signoff lock
+
+# Bench at both levels (the partition runs inside the top's bench)
+bench:
+	signoff run signoff/fsc_seq.toml --only lock,design,bench --out build/signoff/fsc_seq.bench -j $(SIGNOFF_CORES)
+	signoff run signoff/fsc_cluster.toml --only lock,design,bench --out build/signoff/fsc_cluster.bench -j $(SIGNOFF_CORES)
+
+mutants:
+	signoff run signoff/fsc_seq.toml --only lock,design,bench,mutants --out build/signoff/fsc_seq.mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/fsc_cluster.toml --only lock,design,bench,mutants --out build/signoff/fsc_cluster.mutants -j $(SIGNOFF_CORES)
+
+coverage:
+	signoff run signoff/fsc_cluster.toml --only design,bench,coverage --out build/signoff/fsc_cluster.coverage -j $(SIGNOFF_CORES)
+
+ci:
+	bash scripts/ci.sh

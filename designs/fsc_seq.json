@@ -1,0 +1,67 @@
+{
+  "top": "fsc_seq",
+  "files": [
+    "rtl/fsc_pkg.sv",
+    "rtl/fsc_sync.sv",
+    "rtl/fsc_clock_gate.sv",
+    "rtl/fsc_ring_node.sv",
+    "rtl/fsc_decode.sv",
+    "rtl/fsc_fetch.sv",
+    "rtl/fsc_ready_select.sv",
+    "rtl/fsc_group_table.sv",
+    "rtl/fsc_bank.sv",
+    "rtl/fsc_return_queue.sv",
+    "rtl/fsc_operand_collector.sv",
+    "rtl/fsc_writeback.sv",
+    "rtl/fsc_seq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "reset_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "config_reset_n", "active": "low", "sync": true},
+    {"port": "ring_reset_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "fsc_cluster_tb",
+    "instance": "dut.u_seq0",
+    "files": [
+      "rtl/fsc_reset_sync.sv",
+      "rtl/fsc_quad_distributor.sv",
+      "rtl/fsc_instruction_store.sv",
+      "rtl/fsc_fetch_crossbar.sv",
+      "rtl/fsc_texture_router.sv",
+      "rtl/fsc_output_router.sv",
+      "rtl/fsc_cluster.sv",
+      "tb/cells/ICGx1_ASAP7_75t_L.sv",
+      "model/fsc_model_pkg.sv",
+      "tb/fsc_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=random",
+      "+test=conflicts",
+      "+test=throughput",
+      "+test=throughput12",
+      "+test=virus",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=program_write"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/fsc_model_pkg.sv",
+  "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/fsc_seq/config.mk", "sdc": ["constraints/fsc_seq.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,34 @@
+include = "signoff/fsc_cluster.limits.toml"
+design = "designs/fsc_cluster.json"
+patience = 6
+
+[files]
+synth = "build/fsc_cluster/results/1_synth.v"
+odb = "build/fsc_cluster/results/6_final.odb"
+gds = "build/fsc_cluster/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fsc_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsc_cluster.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sram/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fsc_seq"
+lef = "build/fsc_seq/views/fsc_seq.lef"
+gds = "build/fsc_seq/results/6_final.gds"
+lib = { slow = "build/fsc_seq/views/fsc_seq_slow.lib", fast = "build/fsc_seq/views/fsc_seq_fast.lib", typical = "build/fsc_seq/views/fsc_seq_typical.lib" }
