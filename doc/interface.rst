@@ -167,7 +167,7 @@ Index  Name                   Default  Meaning
 0      sequencer enable       0x0F     bit p set: the distributor may launch groups on sequencer p
 ====== ====================== ======== ===================================================================================
 
-A write takes effect in the ``clk`` domain about six ``ring_clk`` cycles after its data byte enters the node. Writes that arrive while an earlier change is still crossing are kept, and the newest values of all registers of the node cross together after the acknowledge.
+A write reaches the ``clk`` copy one ``ring_clk`` cycle and three ``clk`` cycles after its data byte enters the node, or, when a crossing is in progress, that long after the crossing's acknowledge returns (at most four ``ring_clk`` cycles later). Writes that arrive during a crossing are kept, and the newest values of all registers of the node cross together.
 
 Where requests meet
 -------------------

@@ -61,7 +61,7 @@ Group life cycle
 3. The launch is two beats on the partition's ``quad_`` link. Beat 0 reserves the lowest free slot and carries r0 of all eight fragments, beat 1 carries r1. Both writes go through the write buffers of banks 0 and 1. The scoreboard bits of r0 and r1 are set at launch and cleared as the writes reach the macros, so no instruction reads them early.
 4. The slot becomes active at beat 1. Its age is its launch order, and its fetch PC is the program start.
 5. The fetch unit refills the slot's two-entry instruction buffer. The selector issues its instructions in program order.
-6. END issues when the buffer head is END, the scoreboard is clear, none of the group's instructions is between selection and its port, and none of its fetches is outstanding. The slot is then free, and ``group_done_valid`` pulses in the next cycle.
+6. END issues when the buffer head is END, the scoreboard is clear, none of the group's instructions is between selection and its port or queue, and none of its fetches is outstanding. The slot is then free, and ``group_done_valid`` pulses in the next cycle. A fetch response that arrives for a group whose END has been fetched is dropped.
 
 Partition pipeline
 ------------------
@@ -95,14 +95,16 @@ END       the whole scoreboard is clear, nothing of the group is in flight betwe
 NOP       always
 ========= ====================================================================================================================
 
-The selector grants the oldest ready group by a 16x16 age matrix, sets the destination's scoreboard bit (and the texture wait flag for TEX) and pops the buffer, all in the same cycle. This is the one-cycle loop that lets different groups, or the same group, issue back to back. Credits are taken at grant and returned when the entry leaves its queue, so the queues never stall the pipeline.
+The selector grants the oldest ready group by a 16x16 age matrix, sets the destination's scoreboard bit (and the texture wait flag for TEX) and pops the buffer, all in the same cycle. This is the one-cycle loop that lets different groups, or the same group, issue back to back. Credits are taken at grant and returned when the entry leaves its queue, so the queues never stall the pipeline. TEX and EXPORT leave the crossbar in stage X for their two-entry queues, and the queues drain in issue order. NOP and END need stage A to be free but do not enter it.
+
+With the bench's lane latency of 4, an instruction that reads an ALU result can be selected 10 cycles after the ALU instruction: five cycles to the lane port, four in the lanes, one into the macro's input registers, which clears the scoreboard bit.
 
 Operand collector and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Register ``r`` of group ``g`` lives in bank ``r[1:0]`` at row ``{g, r[3:2]}``. Each bank is one single-port 64x256 macro behind ``fsc_bank``. In stage A the collector reads each enabled source from its bank. Sources in different banks are read in one cycle. Sources in one bank take one cycle each (a register named twice is read once), and the collector holds the operands that have arrived until the last one is in. The selector grants only when stage A will be free in the next cycle, which it knows from registered state at the start of the cycle.
 
-Reads win a bank, and a write waits in its bank's four-entry write buffer for a cycle in which the bank is not read. When a buffer holds three or more entries, its oldest write takes the bank instead, and a read of that bank waits in A. Because at most one write a cycle, a lane result, can enter a buffer that holds three or more, and that buffer drains one a cycle, lane results are never refused.
+Reads win a bank, and a write waits in its bank's four-entry write buffer for a cycle in which the bank is not read. A write that finds its buffer empty and its bank idle goes straight to the macro's input registers. When a buffer holds three or more entries, its oldest write takes the bank instead, and a read of that bank waits in A. Texture returns and launch beat 0 enter only with two free entries, and launch beat 1 follows beat 0, so with a lane result in the same cycle a buffer can reach four entries but never more. From three entries on only lane results enter, at most one a cycle, and the buffer drains one a cycle, so lane results are never refused.
 
 A scoreboard bit is cleared in the cycle its write enters the macro's input registers. A read granted in the next cycle reaches the macro after that write.
 
@@ -114,7 +116,7 @@ Three sources write registers: lane results, texture returns and launches. A lan
 Fetch
 ~~~~~
 
-The top's instruction store has four banks, bank ``pc[1:0]``. In each cycle a sequencer may read one bank only, named by its ``fetch_bank`` input, and the banks rotate so that a group fetching in order gets one instruction a cycle. The fetch unit picks, oldest first, an active group whose next fetch PC lies in that bank, whose buffer entries plus outstanding fetches are fewer than two, and which has not fetched its END. The instruction comes back ``FETCH_LATENCY`` (4) cycles later with its group, is decoded and enters the group's buffer.
+The top's instruction store has four banks, bank ``pc[1:0]``. In each cycle a sequencer may read one bank only, named by its ``fetch_bank`` input, and the banks rotate so that a group fetching in order gets one instruction a cycle. The fetch unit picks, oldest first, an active group whose next fetch PC lies in that bank, whose buffer entries plus outstanding fetches are fewer than two, and which has not fetched its END. The instruction comes back ``FETCH_LATENCY`` (4) cycles later with its group, is decoded and enters the group's buffer. ``fetch_bank`` of sequencer p starts at (p + 1) mod 4 after reset and steps by one every cycle. A store write reaches the macros' input registers four cycles after it leaves the distributor, and ``fetch_req_ready`` is low for exactly the one cycle whose requests would meet it.
 
 Top units
 ---------
@@ -122,13 +124,13 @@ Top units
 ============================ ===================================================================================================
 Unit                         Operation
 ============================ ===================================================================================================
-``fsc_quad_distributor``     pairs and launches quads as above. A store write is held until every group launched before it has ended; a quad waiting for its partner is launched as a half group first
+``fsc_quad_distributor``     pairs and launches quads as above. It chooses from each partition's ``quad_ready`` sampled one cycle earlier, so a partition's ``quad_ready`` never depends on ``quad_valid``. Free slots are counted when beat 0 enters the link register, and beat 1 follows at least two cycles after beat 0. A store write is held until every group launched before it has ended; a quad waiting for its partner is launched as a half group first
 ``fsc_instruction_store``    four 256x64 macros. A store write writes four instructions, one a bank, in one cycle
 ``fsc_fetch_crossbar``       in cycle c sequencer p reads bank (c + p) mod 4. It sends each sequencer ``fetch_bank`` for the cycle in which a request of that cycle reaches the banks
 ``fsc_texture_router``       round robin over the four request links, adding the sequencer to the tag. A return goes to the sequencer named in its tag. Between the router in the spine and the port registers at the east edge, requests and returns travel as two beats of 128 bits, so that both fit the row channel at under 70% of its tracks
-``fsc_output_router``        round robin over the four shaded links, adding the sequencer
+``fsc_output_router``        round robin over the four shaded links, adding the sequencer. The shaded port and each partition's texture request and shaded links take one transfer every two cycles, which keeps every pin on a flop with no spare entry. The workloads need about 0.18 texture transfers a cycle in all
 ``fsc_ring_node``            the top's ring node, holding the sequencer enable
-``fsc_reset_sync``           synchronizes ``rst_n`` and ``ring_rst_n`` to both clocks
+``fsc_reset_sync``           synchronizes ``rst_n`` and ``ring_rst_n`` to both clocks. A reset, asserted or released, reaches the partitions and the top's own logic on the third edge of the destination clock after the pin changes
 ============================ ===================================================================================================
 
 Lane links pass through the top as wires, with a buffer at each block port and no register.
@@ -157,7 +159,9 @@ Clock gating and the ring
 
 Each group slot has a clock gate, enabled while the slot is active or being launched, and each bank one, enabled by the bank's read or write. A ring permission only allows an idle slot or bank to stop its clock: the gate enable is the unit's activity, or the reset, or a cleared permission. A lower group limit only stops new launches.
 
-The ring node keeps its registers on ``ring_clk``. A change marks the node pending. When no crossing is in progress, the node copies all its registers into a holding register and toggles a request, which is synchronized into ``clk``. The ``clk`` side loads its copy from the holding register and toggles an acknowledge back. The ring registers and the ``clk`` copies are reset together by the ring reset, on ``ring_reset_n`` and ``config_reset_n``.
+Before a sequencer's group limit is set to 0, its bit in the top's sequencer enable must be cleared, or a launch already sent to it waits and holds up the intake.
+
+The ring node keeps its registers on ``ring_clk``. Any write to a present register starts a crossing, even with an unchanged value, and a read returns the value before the frame. A ring reset drops a frame that has only half arrived, so the ring master starts again with a header byte. A change marks the node pending. When no crossing is in progress, the node copies all its registers into a holding register and toggles a request, which is synchronized into ``clk``. The ``clk`` side loads its copy from the holding register and toggles an acknowledge back. The ring registers and the ``clk`` copies are reset together by the ring reset, on ``ring_reset_n`` and ``config_reset_n``.
 
 Bench lanes and texture unit
 ----------------------------
