@@ -19,6 +19,7 @@
     "rtl/fsc_instruction_store.sv",
     "rtl/fsc_fetch_crossbar.sv",
     "rtl/fsc_texture_router.sv",
+    "rtl/fsc_texture_port.sv",
     "rtl/fsc_output_router.sv",
     "rtl/fsc_cluster.sv"
   ],
@@ -52,6 +53,10 @@
     "files": [
       "tb/cells/ICGx1_ASAP7_75t_L.sv",
       "model/fsc_model_pkg.sv",
+      "tb/fsc_bench_pkg.sv",
+      "tb/fsc_bench_programs_pkg.sv",
+      "tb/fsc_bench_lane.sv",
+      "tb/fsc_bench_texture.sv",
       "tb/fsc_cluster_tb.sv"
     ],
     "inc": [],

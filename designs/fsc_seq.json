@@ -17,13 +17,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "reset_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "reset_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "config_reset_n", "active": "low", "sync": true},
-    {"port": "ring_reset_n", "active": "low", "sync": true}
+    {
+      "port": "config_reset_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "ring_reset_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "fsc_cluster_tb",
@@ -34,10 +54,15 @@
       "rtl/fsc_instruction_store.sv",
       "rtl/fsc_fetch_crossbar.sv",
       "rtl/fsc_texture_router.sv",
+      "rtl/fsc_texture_port.sv",
       "rtl/fsc_output_router.sv",
       "rtl/fsc_cluster.sv",
       "tb/cells/ICGx1_ASAP7_75t_L.sv",
       "model/fsc_model_pkg.sv",
+      "tb/fsc_bench_pkg.sv",
+      "tb/fsc_bench_programs_pkg.sv",
+      "tb/fsc_bench_lane.sv",
+      "tb/fsc_bench_texture.sv",
       "tb/fsc_cluster_tb.sv"
     ],
     "inc": [],
@@ -59,9 +84,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/fsc_model_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fsc_seq/config.mk", "sdc": ["constraints/fsc_seq.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fsc_seq/config.mk",
+    "sdc": [
+      "constraints/fsc_seq.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

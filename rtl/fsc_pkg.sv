@@ -76,4 +76,16 @@ package fsc_pkg;
   // Top ring register
   localparam logic [3:0] RING_SEQUENCER_ENABLE = 4'd0;
 
+  // Decoded instruction as held in a group's instruction buffer
+  typedef struct packed {
+    logic                           kind_alu;
+    logic                           kind_texture;
+    logic                           kind_export;
+    logic                           kind_end;
+    logic [7:0]                     immediate;      // ALU opcode or export index
+    logic [REGISTER_BITS-1:0]       destination;
+    logic [2:0][REGISTER_BITS-1:0]  source;
+    logic [2:0]                     source_enable;
+  } decoded_t;
+
 endpackage

@@ -22,3 +22,8 @@ model = ["rtl/sram/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/sram/fakeregfile_64x64.sv"]
+
+# The top's instruction store, simulated in the bench that this partition shares
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sram/fakeram_256x64.sv"]

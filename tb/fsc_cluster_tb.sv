@@ -1,0 +1,1178 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of the sequencer cluster
+module fsc_cluster_tb;
+  import fsc_pkg::*;
+  import fsc_model_pkg::*;
+  import fsc_bench_pkg::*;
+  import fsc_bench_programs_pkg::*;
+
+  // Cycles from a reset assertion until the ports behind it must be quiet
+  localparam int RESET_GRACE = 8;
+  localparam int RING_RESET_GRACE = 6;
+
+  // Cycles after a core reset ends by which lane result ready must be high
+  localparam int READY_GRACE = 16;
+
+  localparam real RING_PERIOD_NS = 5.0;
+  localparam int RING_HOPS = 5;
+  localparam int TOP_HOP = 0;
+
+  // Ring hop of each sequencer: the ring runs top, u_seq0, u_seq1, u_seq3, u_seq2
+  localparam int SEQUENCER_HOP[SEQUENCERS] = '{1, 2, 4, 3};
+
+  // Clocks
+  real period_ns;
+  logic clk;
+  logic ring_clk;
+
+  initial begin
+    period_ns = 1.0667;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Cluster ports
+  logic rst_n;
+  logic ring_rst_n;
+  logic scan_en;
+  logic [CLUSTER_SCAN_CHAINS-1:0] scan_in;
+  logic [CLUSTER_SCAN_CHAINS-1:0] scan_out;
+
+  logic quad_valid;
+  logic quad_ready;
+  logic quad_kind;
+  logic [PC_BITS-1:0] quad_pc;
+  logic quad_last;
+  logic [WORD-1:0] quad_data;
+
+  logic lane_operand_valid [SEQUENCERS];
+  logic [3*WORD-1:0] lane_operand_data [SEQUENCERS];
+  logic [OPCODE_BITS-1:0] lane_operand_opcode [SEQUENCERS];
+  logic [GROUP_BITS-1:0] lane_operand_group [SEQUENCERS];
+  logic [REGISTER_BITS-1:0] lane_operand_register [SEQUENCERS];
+  logic [GENERATION_BITS-1:0] lane_operand_generation [SEQUENCERS];
+  logic [FRAGMENTS-1:0] lane_operand_mask [SEQUENCERS];
+  logic lane_result_valid [SEQUENCERS];
+  logic lane_result_ready [SEQUENCERS];
+  logic [WORD-1:0] lane_result_data [SEQUENCERS];
+  logic [GROUP_BITS-1:0] lane_result_group [SEQUENCERS];
+  logic [REGISTER_BITS-1:0] lane_result_register [SEQUENCERS];
+  logic [GENERATION_BITS-1:0] lane_result_generation [SEQUENCERS];
+
+  logic shade_valid;
+  logic shade_ready;
+  logic [WORD-1:0] shade_data;
+  logic [1:0] shade_sequencer;
+  logic [GROUP_BITS-1:0] shade_group;
+  logic [EXPORT_INDEX_BITS-1:0] shade_index;
+  logic [FRAGMENTS-1:0] shade_mask;
+
+  logic tex_req_valid;
+  logic tex_req_ready;
+  logic [WORD-1:0] tex_req_data;
+  logic [CLUSTER_TEX_TAG_BITS-1:0] tex_req_tag;
+  logic tex_ret_valid;
+  logic tex_ret_ready;
+  logic [WORD-1:0] tex_ret_data;
+  logic [CLUSTER_TEX_TAG_BITS-1:0] tex_ret_tag;
+
+  logic ring_in_valid;
+  logic ring_in_ready;
+  logic [7:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_ready;
+  logic [7:0] ring_out_data;
+
+  fsc_cluster dut (
+    .clk                      (clk),
+    .ring_clk                 (ring_clk),
+    .rst_n                    (rst_n),
+    .ring_rst_n               (ring_rst_n),
+    .scan_en                  (scan_en),
+    .scan_in                  (scan_in),
+    .scan_out                 (scan_out),
+    .quad_valid               (quad_valid),
+    .quad_ready               (quad_ready),
+    .quad_kind                (quad_kind),
+    .quad_pc                  (quad_pc),
+    .quad_last                (quad_last),
+    .quad_data                (quad_data),
+    .lane0_operand_valid      (lane_operand_valid[0]),
+    .lane0_operand_data       (lane_operand_data[0]),
+    .lane0_operand_opcode     (lane_operand_opcode[0]),
+    .lane0_operand_group      (lane_operand_group[0]),
+    .lane0_operand_register   (lane_operand_register[0]),
+    .lane0_operand_generation (lane_operand_generation[0]),
+    .lane0_operand_mask       (lane_operand_mask[0]),
+    .lane0_result_valid       (lane_result_valid[0]),
+    .lane0_result_ready       (lane_result_ready[0]),
+    .lane0_result_data        (lane_result_data[0]),
+    .lane0_result_group       (lane_result_group[0]),
+    .lane0_result_register    (lane_result_register[0]),
+    .lane0_result_generation  (lane_result_generation[0]),
+    .lane1_operand_valid      (lane_operand_valid[1]),
+    .lane1_operand_data       (lane_operand_data[1]),
+    .lane1_operand_opcode     (lane_operand_opcode[1]),
+    .lane1_operand_group      (lane_operand_group[1]),
+    .lane1_operand_register   (lane_operand_register[1]),
+    .lane1_operand_generation (lane_operand_generation[1]),
+    .lane1_operand_mask       (lane_operand_mask[1]),
+    .lane1_result_valid       (lane_result_valid[1]),
+    .lane1_result_ready       (lane_result_ready[1]),
+    .lane1_result_data        (lane_result_data[1]),
+    .lane1_result_group       (lane_result_group[1]),
+    .lane1_result_register    (lane_result_register[1]),
+    .lane1_result_generation  (lane_result_generation[1]),
+    .lane2_operand_valid      (lane_operand_valid[2]),
+    .lane2_operand_data       (lane_operand_data[2]),
+    .lane2_operand_opcode     (lane_operand_opcode[2]),
+    .lane2_operand_group      (lane_operand_group[2]),
+    .lane2_operand_register   (lane_operand_register[2]),
+    .lane2_operand_generation (lane_operand_generation[2]),
+    .lane2_operand_mask       (lane_operand_mask[2]),
+    .lane2_result_valid       (lane_result_valid[2]),
+    .lane2_result_ready       (lane_result_ready[2]),
+    .lane2_result_data        (lane_result_data[2]),
+    .lane2_result_group       (lane_result_group[2]),
+    .lane2_result_register    (lane_result_register[2]),
+    .lane2_result_generation  (lane_result_generation[2]),
+    .lane3_operand_valid      (lane_operand_valid[3]),
+    .lane3_operand_data       (lane_operand_data[3]),
+    .lane3_operand_opcode     (lane_operand_opcode[3]),
+    .lane3_operand_group      (lane_operand_group[3]),
+    .lane3_operand_register   (lane_operand_register[3]),
+    .lane3_operand_generation (lane_operand_generation[3]),
+    .lane3_operand_mask       (lane_operand_mask[3]),
+    .lane3_result_valid       (lane_result_valid[3]),
+    .lane3_result_ready       (lane_result_ready[3]),
+    .lane3_result_data        (lane_result_data[3]),
+    .lane3_result_group       (lane_result_group[3]),
+    .lane3_result_register    (lane_result_register[3]),
+    .lane3_result_generation  (lane_result_generation[3]),
+    .shade_valid              (shade_valid),
+    .shade_ready              (shade_ready),
+    .shade_data               (shade_data),
+    .shade_sequencer          (shade_sequencer),
+    .shade_group              (shade_group),
+    .shade_index              (shade_index),
+    .shade_mask               (shade_mask),
+    .tex_req_valid            (tex_req_valid),
+    .tex_req_ready            (tex_req_ready),
+    .tex_req_data             (tex_req_data),
+    .tex_req_tag              (tex_req_tag),
+    .tex_ret_valid            (tex_ret_valid),
+    .tex_ret_ready            (tex_ret_ready),
+    .tex_ret_data             (tex_ret_data),
+    .tex_ret_tag              (tex_ret_tag),
+    .ring_in_valid            (ring_in_valid),
+    .ring_in_ready            (ring_in_ready),
+    .ring_in_data             (ring_in_data),
+    .ring_out_valid           (ring_out_valid),
+    .ring_out_ready           (ring_out_ready),
+    .ring_out_data            (ring_out_data)
+  );
+
+  // Bench state and knobs
+  fsc_scoreboard scoreboard;
+  longint cycle;
+  bit checks_on;
+  bit units_flush;
+  int tex_ready_percent;
+  int shade_ready_percent;
+  int shade_stall_percent;
+  int quad_gap_max;
+  int ring_ready_percent;
+
+  initial begin
+    scoreboard = new();
+    cycle = 0;
+    checks_on = 0;
+    units_flush = 1;
+    tex_ready_percent = 100;
+    shade_ready_percent = 100;
+    shade_stall_percent = 0;
+    quad_gap_max = 0;
+    ring_ready_percent = 100;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
+
+  // Lanes and texture unit
+  for (genvar s = 0; s < SEQUENCERS; s++) begin : lanes
+    fsc_bench_lane u_lane (
+      .clk                (clk),
+      .cycle              (cycle),
+      .flush              (units_flush),
+      .operand_valid      (lane_operand_valid[s]),
+      .operand_data       (lane_operand_data[s]),
+      .operand_opcode     (lane_operand_opcode[s]),
+      .operand_group      (lane_operand_group[s]),
+      .operand_register   (lane_operand_register[s]),
+      .operand_generation (lane_operand_generation[s]),
+      .result_valid       (lane_result_valid[s]),
+      .result_ready       (lane_result_ready[s]),
+      .result_data        (lane_result_data[s]),
+      .result_group       (lane_result_group[s]),
+      .result_register    (lane_result_register[s]),
+      .result_generation  (lane_result_generation[s])
+    );
+  end
+
+  fsc_bench_texture u_texture (
+    .clk           (clk),
+    .cycle         (cycle),
+    .flush         (units_flush),
+    .ready_percent (tex_ready_percent),
+    .req_valid     (tex_req_valid),
+    .req_ready     (tex_req_ready),
+    .req_data      (tex_req_data),
+    .req_tag       (tex_req_tag),
+    .ret_valid     (tex_ret_valid),
+    .ret_ready     (tex_ret_ready),
+    .ret_data      (tex_ret_data),
+    .ret_tag       (tex_ret_tag)
+  );
+
+  // Quad intake driver
+  typedef struct {
+    bit kind;
+    logic [PC_BITS-1:0] pc;
+    bit last;
+    word_t data;
+  } intake_t;
+
+  intake_t intake_queue[$];
+  intake_t intake_current;
+  bit intake_presenting;
+  int intake_gap;
+  int quad_serial;
+  longint quads_taken;
+  longint last_intake_cycle;
+
+  // First transfers after a core reset ends
+  bit watch_release;
+  longint release_ready_cycle;
+  longint release_accept_cycle;
+
+  initial begin
+    intake_presenting = 0;
+    intake_gap = 0;
+    quad_serial = 0;
+    quads_taken = 0;
+    last_intake_cycle = 0;
+    watch_release = 0;
+    release_ready_cycle = -1;
+    release_accept_cycle = -1;
+    intake_current = '{kind: 0, pc: '0, last: 0, data: '0};
+    quad_valid = 1'b0;
+    quad_kind = 1'b0;
+    quad_pc = '0;
+    quad_last = 1'b0;
+    quad_data = '0;
+    shade_ready = 1'b0;
+  end
+
+  // Reset tracking and measurement state
+  int core_reset_cycles;
+  int core_release_cycles;
+  bit shade_hold;
+  logic [WORD+2+GROUP_BITS+EXPORT_INDEX_BITS+FRAGMENTS-1:0] shade_held;
+  bit tex_hold;
+  logic [WORD+CLUSTER_TEX_TAG_BITS-1:0] tex_held;
+  bit measuring;
+  longint measured_cycles;
+  longint issues [SEQUENCERS];
+  bit virus_window;
+  longint virus_cycles;
+  longint virus_misses;
+  int lane_slot_ceiling;
+  bit shade_stalling;
+
+  initial begin
+    core_reset_cycles = 0;
+    core_release_cycles = 0;
+    shade_hold = 0;
+    shade_held = '0;
+    tex_hold = 0;
+    tex_held = '0;
+    measuring = 0;
+    measured_cycles = 0;
+    foreach (issues[s])
+      issues[s] = 0;
+    virus_window = 0;
+    virus_cycles = 0;
+    virus_misses = 0;
+    lane_slot_ceiling = GROUPS;
+    shade_stalling = 0;
+  end
+
+  function automatic bit core_quiet();
+    return core_reset_cycles >= RESET_GRACE;
+  endfunction
+
+  // Core clock side: port checks, scoreboard events, drivers
+  always @(posedge clk) begin
+    bit any_operand;
+
+    if (!rst_n) begin
+      core_reset_cycles++;
+      core_release_cycles = 0;
+    end else begin
+      core_reset_cycles = 0;
+      core_release_cycles++;
+    end
+    if (core_quiet())
+      checks_on = 1;
+
+    if (checks_on) begin
+      // Nothing moves on a port whose logic is in reset
+      if (core_quiet()) begin
+        if (quad_ready)
+          scoreboard.error($sformatf("cycle %0d: quad_ready high in core reset", cycle), "port in reset");
+        if (tex_ret_ready)
+          scoreboard.error($sformatf("cycle %0d: tex_ret_ready high in core reset", cycle), "port in reset");
+        if (tex_req_valid)
+          scoreboard.error($sformatf("cycle %0d: tex_req_valid high in core reset", cycle), "port in reset");
+        if (shade_valid)
+          scoreboard.error($sformatf("cycle %0d: shade_valid high in core reset", cycle), "port in reset");
+        for (int s = 0; s < SEQUENCERS; s++) begin
+          if (lane_result_ready[s])
+            scoreboard.error($sformatf("cycle %0d: lane%0d_result_ready high in core reset", cycle, s), "port in reset");
+          if (lane_operand_valid[s])
+            scoreboard.error($sformatf("cycle %0d: lane%0d_operand_valid high in core reset", cycle, s), "port in reset");
+        end
+      end
+
+      // Control outputs are known once the reset has acted
+      if ($isunknown({quad_ready, tex_req_valid, tex_ret_ready, shade_valid, ring_in_ready, ring_out_valid}))
+        scoreboard.error($sformatf("cycle %0d: unknown value on a control output", cycle), "unknown");
+      for (int s = 0; s < SEQUENCERS; s++) begin
+        if ($isunknown({lane_operand_valid[s], lane_result_ready[s]}))
+          scoreboard.error($sformatf("cycle %0d: unknown lane%0d valid or ready", cycle, s), "unknown");
+        if (core_release_cycles > READY_GRACE && !lane_result_ready[s])
+          scoreboard.error($sformatf("cycle %0d: lane%0d_result_ready low out of reset", cycle, s), "lane result ready");
+      end
+
+      // An offered transfer stays until taken, unless a core reset drops it
+      if (shade_hold && rst_n && core_release_cycles > 1 &&
+          (!shade_valid || shade_held != {shade_data, shade_sequencer, shade_group, shade_index, shade_mask}))
+        scoreboard.error($sformatf("cycle %0d: shaded result changed or withdrawn before shade_ready", cycle), "handshake");
+      if (tex_hold && rst_n && core_release_cycles > 1 && (!tex_req_valid || tex_held != {tex_req_data, tex_req_tag}))
+        scoreboard.error($sformatf("cycle %0d: texture request changed or withdrawn before tex_req_ready", cycle), "handshake");
+
+      // Scoreboard events
+      any_operand = 0;
+      for (int s = 0; s < SEQUENCERS; s++)
+        if (lane_operand_valid[s]) begin
+          any_operand = 1;
+          scoreboard.lane_operand(s, lane_operand_group[s], lane_operand_opcode[s], lane_operand_register[s],
+                                  lane_operand_generation[s], lane_operand_mask[s], lane_operand_data[s], cycle);
+          if (int'(lane_operand_group[s]) >= lane_slot_ceiling)
+            scoreboard.error($sformatf("cycle %0d: lane%0d operands of slot %0d after the group limit %0d took over",
+                                       cycle, s, lane_operand_group[s], lane_slot_ceiling), "group limit");
+          if (measuring)
+            issues[s]++;
+        end
+      if (tex_req_valid && tex_req_ready) begin
+        scoreboard.tex_request(tex_req_tag, tex_req_data, cycle);
+        if (measuring)
+          issues[tex_req_tag[TEX_TAG_BITS +: 2]]++;
+      end
+      if (shade_valid && shade_ready) begin
+        scoreboard.shaded(int'(shade_sequencer), shade_group, shade_index, shade_mask, shade_data, cycle);
+        if (measuring)
+          issues[shade_sequencer]++;
+      end
+      if (measuring)
+        measured_cycles++;
+
+      if (virus_window) begin
+        virus_cycles++;
+        for (int s = 0; s < SEQUENCERS; s++)
+          if (!lane_operand_valid[s]) begin
+            virus_misses++;
+            scoreboard.error($sformatf("cycle %0d: virus window, sequencer %0d issued no ALU instruction", cycle, s), "virus");
+          end
+      end
+    end
+
+    shade_hold = shade_valid && !shade_ready && rst_n;
+    shade_held = {shade_data, shade_sequencer, shade_group, shade_index, shade_mask};
+    tex_hold = tex_req_valid && !tex_req_ready && rst_n;
+    tex_held = {tex_req_data, tex_req_tag};
+
+    // Intake transfer
+    if (quad_valid && quad_ready) begin
+      if (checks_on)
+        scoreboard.take_intake(intake_current.kind, intake_current.pc, intake_current.last, intake_current.data, cycle);
+      intake_presenting = 0;
+      quads_taken++;
+      last_intake_cycle = cycle;
+    end
+    if (watch_release && rst_n) begin
+      if (quad_ready && release_ready_cycle < 0)
+        release_ready_cycle = cycle;
+      if (quad_valid && quad_ready && release_accept_cycle < 0)
+        release_accept_cycle = cycle;
+    end
+
+    // Intake driver
+    if (!intake_presenting && intake_queue.size() > 0) begin
+      if (intake_gap > 0) begin
+        intake_gap--;
+      end else begin
+        intake_current = intake_queue.pop_front();
+        intake_presenting = 1;
+        intake_gap = (quad_gap_max > 0) ? $urandom_range(0, quad_gap_max) : 0;
+      end
+    end
+    quad_valid <= intake_presenting;
+    quad_kind <= intake_current.kind;
+    quad_pc <= intake_current.pc;
+    quad_last <= intake_current.last;
+    quad_data <= intake_current.data;
+
+    // Shaded sink with stalls
+    if (shade_stalling)
+      shade_stalling = $urandom_range(0, 99) >= 5;
+    else
+      shade_stalling = $urandom_range(0, 999) < shade_stall_percent;
+    shade_ready <= !shade_stalling && ($urandom_range(0, 99) < shade_ready_percent);
+
+    cycle <= cycle + 1;
+  end
+
+  // Register ring driver and checker
+  typedef struct {
+    logic [7:0] header;
+    logic [7:0] data;
+  } ring_frame_t;
+
+  logic [7:0] ring_send[$];
+  ring_frame_t ring_expect[$];
+  logic [7:0] ring_shadow [RING_HOPS][16];
+  bit ring_presenting;
+  logic [7:0] ring_current;
+  bit ring_second_byte;
+  logic [7:0] ring_first_byte;
+  bit ring_flush;
+  int ring_reset_cycles;
+  bit ring_hold;
+  logic [7:0] ring_held;
+  longint ring_frames_back;
+
+  initial begin
+    ring_presenting = 0;
+    ring_current = '0;
+    ring_second_byte = 0;
+    ring_first_byte = '0;
+    ring_flush = 0;
+    ring_reset_cycles = 0;
+    ring_hold = 0;
+    ring_held = '0;
+    ring_frames_back = 0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_out_ready = 1'b0;
+    ring_defaults();
+  end
+
+  function automatic void ring_defaults();
+    foreach (ring_shadow[h, r])
+      ring_shadow[h][r] = 8'h00;
+    ring_shadow[TOP_HOP][RING_SEQUENCER_ENABLE] = 8'h0F;
+    for (int s = 0; s < SEQUENCERS; s++) begin
+      ring_shadow[SEQUENCER_HOP[s]][RING_GROUP_LIMIT] = 8'd16;
+      ring_shadow[SEQUENCER_HOP[s]][RING_SLOT_GATE_LOW] = 8'hFF;
+      ring_shadow[SEQUENCER_HOP[s]][RING_SLOT_GATE_HIGH] = 8'hFF;
+      ring_shadow[SEQUENCER_HOP[s]][RING_BANK_GATE] = 8'h0F;
+    end
+  endfunction
+
+  function automatic bit ring_listed(int hop, int register);
+    if (hop == TOP_HOP)
+      return register == RING_SEQUENCER_ENABLE;
+    return hop < RING_HOPS && register < RING_REGISTERS;
+  endfunction
+
+  // A frame comes back with its hop lowered once per node
+  function automatic void ring_frame(int hop, bit read, int register, logic [7:0] data);
+    ring_frame_t back;
+    ring_send.push_back({3'(hop), read, 4'(register)});
+    ring_send.push_back(data);
+    back.header = {3'(hop - RING_HOPS), read, 4'(register)};
+    back.data = data;
+    if (hop < RING_HOPS) begin
+      if (read)
+        back.data = ring_listed(hop, register) ? ring_shadow[hop][register] : 8'h00;
+      else if (ring_listed(hop, register))
+        ring_shadow[hop][register] = data;
+    end
+    ring_expect.push_back(back);
+  endfunction
+
+  function automatic void ring_write(int hop, int register, logic [7:0] data);
+    ring_frame(hop, 0, register, data);
+  endfunction
+
+  function automatic void ring_read(int hop, int register);
+    ring_frame(hop, 1, register, 8'($urandom));
+  endfunction
+
+  function automatic void ring_read_all();
+    for (int r = 0; r < 16; r++)
+      ring_read(TOP_HOP, r);
+    for (int s = 0; s < SEQUENCERS; s++)
+      for (int r = 0; r < 16; r++)
+        ring_read(SEQUENCER_HOP[s], r);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_frame_t back;
+
+    if (!ring_rst_n)
+      ring_reset_cycles++;
+    else
+      ring_reset_cycles = 0;
+
+    if (checks_on) begin
+      if (ring_reset_cycles >= RING_RESET_GRACE && ring_in_ready)
+        scoreboard.error($sformatf("cycle %0d: ring_in_ready high in ring reset", cycle), "port in reset");
+      if (ring_reset_cycles >= RING_RESET_GRACE && ring_out_valid)
+        scoreboard.error($sformatf("cycle %0d: ring_out_valid high in ring reset", cycle), "port in reset");
+      if (ring_hold && ring_rst_n && (!ring_out_valid || ring_out_data != ring_held))
+        scoreboard.error($sformatf("cycle %0d: ring_out byte changed or withdrawn before ring_out_ready", cycle), "handshake");
+
+      if (ring_out_valid && ring_out_ready && ring_rst_n) begin
+        if (!ring_second_byte) begin
+          ring_first_byte = ring_out_data;
+          ring_second_byte = 1;
+        end else begin
+          ring_second_byte = 0;
+          ring_frames_back++;
+          if (ring_expect.size() == 0) begin
+            scoreboard.error($sformatf("unexpected ring frame %02h %02h", ring_first_byte, ring_out_data), "ring");
+          end else begin
+            back = ring_expect.pop_front();
+            if (back.header != ring_first_byte || back.data != ring_out_data)
+              scoreboard.error($sformatf("ring frame %02h %02h came back, expected %02h %02h",
+                                         ring_first_byte, ring_out_data, back.header, back.data), "ring");
+          end
+        end
+      end
+    end
+    ring_hold = ring_out_valid && !ring_out_ready && ring_rst_n;
+    ring_held = ring_out_data;
+
+    if (ring_in_valid && ring_in_ready)
+      ring_presenting = 0;
+    if (ring_flush) begin
+      ring_send = {};
+      ring_expect = {};
+      ring_presenting = 0;
+      ring_second_byte = 0;
+      ring_flush = 0;
+    end
+    if (!ring_presenting && ring_send.size() > 0) begin
+      ring_current = ring_send.pop_front();
+      ring_presenting = 1;
+    end
+    ring_in_valid <= ring_presenting;
+    ring_in_data <= ring_current;
+    ring_out_ready <= $urandom_range(0, 99) < ring_ready_percent;
+  end
+
+  // Test sequence helpers
+  task automatic fail_now(string text);
+    scoreboard.error(text);
+    finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (scoreboard.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      scoreboard.summary();
+      $display("BENCH FAIL: %0d errors", scoreboard.errors);
+    end
+    $finish;
+  endtask
+
+  task automatic clocks(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  function automatic word_t quad_data_for(int serial);
+    word_t data;
+    for (int f = 0; f < 4; f++) begin
+      data[32*f +: 32] = {serial[17:0], 2'(f), 12'($urandom)};
+      data[128 + 32*f +: 32] = $urandom;
+    end
+    return data;
+  endfunction
+
+  function automatic void queue_quad(logic [PC_BITS-1:0] pc, bit last, word_t data);
+    intake_queue.push_back('{kind: QUAD_KIND_QUAD, pc: pc, last: last, data: data});
+    quad_serial++;
+  endfunction
+
+  function automatic void queue_batch(logic [PC_BITS-1:0] pc, int quads);
+    for (int q = 0; q < quads; q++)
+      queue_quad(pc, q == quads - 1, quad_data_for(quad_serial));
+  endfunction
+
+  function automatic void queue_program(logic [PC_BITS-1:0] pc, program_t shader);
+    word_t data;
+    for (int i = 0; i < shader.size(); i += 4) begin
+      data = '0;
+      for (int k = 0; k < 4; k++)
+        if (i + k < shader.size())
+          data[64*k +: 64] = shader[i + k];
+      intake_queue.push_back('{kind: QUAD_KIND_STORE, pc: pc + PC_BITS'(i), last: 0, data: data});
+    end
+  endfunction
+
+  function automatic bit intake_idle();
+    return intake_queue.size() == 0 && !intake_presenting;
+  endfunction
+
+  task automatic wait_intake(int timeout);
+    for (int i = 0; i < timeout && !intake_idle(); i++)
+      clocks(1);
+    if (!intake_idle())
+      fail_now($sformatf("cycle %0d: intake still not taken after %0d cycles", cycle, timeout));
+  endtask
+
+  // Every launched group has shown all its expected traffic
+  task automatic wait_done(int timeout);
+    for (int i = 0; i < timeout && !(intake_idle() && scoreboard.idle()); i++)
+      clocks(1);
+    if (!(intake_idle() && scoreboard.idle())) begin
+      scoreboard.report_open(8);
+      fail_now($sformatf("cycle %0d: %0d groups still open after %0d cycles", cycle, scoreboard.open.size(), timeout));
+    end
+  endtask
+
+  task automatic ring_wait(int timeout);
+    for (int i = 0; i < timeout && (ring_send.size() > 0 || ring_presenting || ring_expect.size() > 0); i++)
+      @(negedge ring_clk);
+    if (ring_send.size() > 0 || ring_presenting || ring_expect.size() > 0)
+      fail_now($sformatf("cycle %0d: %0d ring frames did not come back", cycle, ring_expect.size()));
+  endtask
+
+  // A write reaches the clk side about six ring cycles after it enters its node
+  task automatic ring_settle();
+    ring_wait(2000);
+    repeat (12) @(negedge ring_clk);
+  endtask
+
+  // Both resets together; the lanes and the texture unit are reset with the cluster
+  task automatic reset_both(int ring_cycles);
+    @(negedge ring_clk);
+    rst_n <= 1'b0;
+    ring_rst_n <= 1'b0;
+    units_flush = 1;
+    intake_queue = {};
+    intake_presenting = 0;
+    repeat (ring_cycles) @(negedge ring_clk);
+    scoreboard.cancel_all();
+    scoreboard.generation = '0;
+    foreach (scoreboard.slot_limit[s])
+      scoreboard.slot_limit[s] = GROUPS;
+    scoreboard.sequencer_enable = '1;
+    lane_slot_ceiling = GROUPS;
+    ring_flush = 1;
+    ring_defaults();
+    @(negedge ring_clk);
+    ring_rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n <= 1'b1;
+    units_flush = 0;
+  endtask
+
+  // Core reset alone. The lanes and texture unit keep their work and return it
+  // afterwards with an older generation, which the cluster must drop. A lane
+  // result, texels and a quad wait at the ports for the first cycle after it.
+  task automatic reset_core(int cycles, logic [PC_BITS-1:0] offered_pc);
+    for (int i = 0; i < 5000 && !(u_texture.outstanding() > 0 && lane_busy()); i++)
+      clocks(1);
+    rst_n <= 1'b0;
+    scoreboard.generation = scoreboard.generation + 1'b1;
+    intake_queue = {};
+    intake_presenting = 0;
+    clocks(RESET_GRACE);
+    if (u_texture.outstanding() == 0 || lane_work() == 0)
+      scoreboard.error($sformatf("cycle %0d: core reset without texture returns (%0d) and lane results (%0d) outstanding",
+                                 cycle, u_texture.outstanding(), lane_work()));
+    scoreboard.cancel_all();
+    lanes[0].u_lane.delay_pending(cycle + cycles, 120);
+    lanes[1].u_lane.delay_pending(cycle + cycles, 120);
+    lanes[2].u_lane.delay_pending(cycle + cycles, 120);
+    lanes[3].u_lane.delay_pending(cycle + cycles, 120);
+    u_texture.hurry_newest();
+    clocks(cycles - RESET_GRACE - 1);
+    queue_batch(offered_pc, 2);
+    clocks(1);
+    rst_n <= 1'b1;
+    watch_release = 1;
+    release_ready_cycle = -1;
+    release_accept_cycle = -1;
+    clocks(40);
+    watch_release = 0;
+    if (release_ready_cycle < 0 || release_accept_cycle != release_ready_cycle)
+      scoreboard.error($sformatf("quad after core reset: quad_ready first high at cycle %0d, first quad taken at cycle %0d",
+                                 release_ready_cycle, release_accept_cycle));
+  endtask
+
+  function automatic int lane_work();
+    return lanes[0].u_lane.outstanding() + lanes[1].u_lane.outstanding() +
+           lanes[2].u_lane.outstanding() + lanes[3].u_lane.outstanding();
+  endfunction
+
+  function automatic bit lane_busy();
+    return lane_operand_valid[0] || lane_operand_valid[1] || lane_operand_valid[2] || lane_operand_valid[3];
+  endfunction
+
+  function automatic int stale_work();
+    return u_texture.outstanding() + lane_work();
+  endfunction
+
+  task automatic start_run();
+    reset_both(12);
+    clocks(4);
+  endtask
+
+  // Keep the intake fed with batches of one shader until a cycle
+  task automatic feed_until(logic [PC_BITS-1:0] pc, int batch, longint stop_cycle);
+    while (cycle < stop_cycle) begin
+      if (intake_queue.size() < 2 * batch)
+        queue_batch(pc, batch);
+      clocks(1);
+    end
+  endtask
+
+  // Random batches, mostly of odd size, over a set of programs
+  task automatic feed_random(logic [PC_BITS-1:0] pcs[$], int batches, int max_quads);
+    for (int b = 0; b < batches; b++) begin
+      while (intake_queue.size() > 8)
+        clocks(1);
+      queue_batch(pcs[$urandom_range(0, pcs.size() - 1)], ($urandom_range(0, 3) == 0) ? 2 * $urandom_range(1, max_quads / 2)
+                                                                                     : 2 * $urandom_range(0, (max_quads - 1) / 2) + 1);
+      clocks($urandom_range(0, 6));
+    end
+  endtask
+
+  task automatic load_random_programs(int count, int length, int tex_percent, ref logic [PC_BITS-1:0] pcs[$]);
+    program_t shader;
+    pcs = {};
+    for (int i = 0; i < count; i++) begin
+      random_program($urandom_range(length / 2, length), tex_percent, shader);
+      queue_program(PC_BITS'(i * 96), shader);
+      pcs.push_back(PC_BITS'(i * 96));
+    end
+  endtask
+
+  // Issue rate over a window while the intake keeps every sequencer full
+  task automatic measure(logic [PC_BITS-1:0] pc, int warmup, int window, output int lowest);
+    longint start;
+    start = cycle;
+    feed_until(pc, 8, start + warmup);
+    foreach (issues[s])
+      issues[s] = 0;
+    measured_cycles = 0;
+    measuring = 1;
+    feed_until(pc, 8, start + warmup + window);
+    measuring = 0;
+    lowest = 1000;
+    for (int s = 0; s < SEQUENCERS; s++) begin
+      $display("sequencer %0d: %0d issues in %0d cycles", s, issues[s], measured_cycles);
+      if (issues[s] * 1000 / measured_cycles < lowest)
+        lowest = int'(issues[s] * 1000 / measured_cycles);
+    end
+  endtask
+
+  task automatic set_limit_all(int limit);
+    for (int s = 0; s < SEQUENCERS; s++)
+      ring_write(SEQUENCER_HOP[s], RING_GROUP_LIMIT, 8'(limit));
+    ring_settle();
+    scoreboard.limit_cycle = cycle;
+    foreach (scoreboard.slot_limit[s])
+      scoreboard.slot_limit[s] = limit;
+  endtask
+
+  // Runs
+  task automatic run_smoke();
+    program_t shader;
+    start_run();
+    ring_read_all();
+    smoke_program(shader);
+    queue_program(10'd0, shader);
+    corner_program(shader);
+    queue_program(10'd64, shader);
+    queue_batch(10'd0, 2);
+    queue_batch(10'd0, 1);
+    queue_batch(10'd64, 3);
+    queue_batch(10'd0, 4);
+    queue_batch(10'd64, 5);
+    queue_batch(10'd64, 1);
+    wait_done(20000);
+    ring_wait(2000);
+  endtask
+
+  task automatic run_random();
+    logic [PC_BITS-1:0] pcs[$];
+    start_run();
+    load_random_programs(9, 60, 12, pcs);
+    quad_gap_max = 3;
+    feed_random(pcs, 70, 7);
+    wait_done(40000);
+  endtask
+
+  task automatic run_conflicts();
+    program_t shader;
+    logic [PC_BITS-1:0] pcs[$];
+    start_run();
+    conflict_program(30, shader);
+    queue_program(10'd0, shader);
+    conflict_program(50, shader);
+    queue_program(10'd128, shader);
+    pcs = '{10'd0, 10'd128};
+    feed_random(pcs, 40, 8);
+    wait_done(40000);
+  endtask
+
+  task automatic run_throughput(int limit);
+    program_t shader;
+    int lowest;
+    int dependent;
+    start_run();
+    if (limit != GROUPS) begin
+      set_limit_all(limit);
+      lane_slot_ceiling = limit;
+      for (int s = 0; s < SEQUENCERS; s++)
+        ring_read(SEQUENCER_HOP[s], RING_GROUP_LIMIT);
+      ring_wait(2000);
+    end
+    throughput_program(6, 0, shader);
+    queue_program(10'd0, shader);
+    throughput_program(6, 1, shader);
+    queue_program(10'd512, shader);
+    measure(10'd0, 2500, 3000, lowest);
+    $display("FIGURE issue_permille %0d", lowest);
+    wait_done(20000);
+    measure(10'd512, 2500, 2000, dependent);
+    $display("dependent loop: lowest issue rate %0d permille (for information)", dependent);
+    wait_done(20000);
+  endtask
+
+  task automatic run_virus();
+    program_t shader;
+    longint start;
+    start_run();
+    virus_program(640, shader);
+    queue_program(10'd0, shader);
+    for (int q = 0; q < 2 * SEQUENCERS * GROUPS; q++)
+      queue_quad(10'd0, q % 16 == 15, {{4{32'hAAAAAAAA}}, {4{32'h55555555}}});
+    wait_intake(5000);
+    clocks(300);
+    virus_window = 1;
+    clocks(1200);
+    virus_window = 0;
+    $display("virus: %0d cycles checked, %0d sequencer-cycles without an issue", virus_cycles, virus_misses);
+    if (virus_cycles < 1000)
+      scoreboard.error("virus window shorter than 1000 cycles");
+    wait_done(20000);
+  endtask
+
+  task automatic run_backpressure();
+    logic [PC_BITS-1:0] pcs[$];
+    start_run();
+    load_random_programs(8, 50, 20, pcs);
+    tex_ready_percent = 60;
+    shade_stall_percent = 20;
+    shade_ready_percent = 70;
+    quad_gap_max = 12;
+    ring_ready_percent = 25;
+    fork
+      feed_random(pcs, 60, 7);
+      repeat (6) begin
+        ring_read_all();
+        ring_wait(20000);
+      end
+    join
+    wait_done(60000);
+    ring_wait(20000);
+  endtask
+
+  task automatic run_reset_core();
+    logic [PC_BITS-1:0] pcs[$];
+    start_run();
+
+    // Settings that must survive the core reset, with idle slots and banks allowed to stop
+    for (int s = 0; s < SEQUENCERS; s++) begin
+      ring_write(SEQUENCER_HOP[s], RING_GROUP_LIMIT, 8'(15 - s));
+      ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_LOW, 8'h5A ^ 8'(s));
+      ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_HIGH, 8'hC3);
+      ring_write(SEQUENCER_HOP[s], RING_BANK_GATE, 8'(4'h5 + s));
+    end
+    ring_settle();
+    scoreboard.limit_cycle = cycle;
+    for (int s = 0; s < SEQUENCERS; s++)
+      scoreboard.slot_limit[s] = 15 - s;
+    ring_read_all();
+    ring_wait(4000);
+
+    load_random_programs(8, 40, 30, pcs);
+    feed_random(pcs, 16, 5);
+    clocks(40);
+
+    // Three resets in mid-traffic within one texture return time, so that
+    // texels of three older generations come back after the last of them
+    reset_core(20, pcs[0]);
+    feed_random(pcs, 3, 5);
+    reset_core(10, pcs[1]);
+    feed_random(pcs, 3, 5);
+    reset_core(10, pcs[2]);
+    feed_random(pcs, 24, 7);
+    wait_done(30000);
+    if (stale_work() != 0)
+      scoreboard.error("stale lane or texture work was never taken");
+    ring_read_all();
+    ring_wait(4000);
+
+    // Both resets together in mid-traffic: generation back to 0, ring at defaults
+    feed_random(pcs, 10, 5);
+    clocks(60);
+    reset_both(8);
+    clocks(4);
+    ring_read_all();
+    feed_random(pcs, 10, 7);
+    wait_done(30000);
+    ring_wait(4000);
+  endtask
+
+  task automatic run_reset_ring();
+    logic [PC_BITS-1:0] pcs[$];
+    start_run();
+    for (int s = 0; s < SEQUENCERS; s++) begin
+      ring_write(SEQUENCER_HOP[s], RING_GROUP_LIMIT, 8'd13);
+      ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_LOW, 8'h0F);
+      ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_HIGH, 8'h00);
+      ring_write(SEQUENCER_HOP[s], RING_BANK_GATE, 8'h03);
+    end
+    ring_write(TOP_HOP, RING_SEQUENCER_ENABLE, 8'h0E);
+    ring_settle();
+    scoreboard.limit_cycle = cycle;
+    foreach (scoreboard.slot_limit[s])
+      scoreboard.slot_limit[s] = 13;
+    scoreboard.enable_cycle = cycle;
+    scoreboard.sequencer_enable = 4'b1110;
+    ring_read_all();
+    ring_wait(4000);
+
+    // A core reset first, so the generation that the ring reset must keep is not 0
+    load_random_programs(8, 40, 30, pcs);
+    feed_random(pcs, 8, 5);
+    reset_core(20, pcs[0]);
+    fork
+      feed_random(pcs, 70, 7);
+      begin
+        clocks(500);
+
+        // Ring reset alone; groups in flight go on under the default settings
+        foreach (scoreboard.slot_limit[s])
+          scoreboard.slot_limit[s] = GROUPS;
+        scoreboard.sequencer_enable = '1;
+        @(negedge ring_clk);
+        ring_rst_n <= 1'b0;
+        repeat (RING_RESET_GRACE) @(negedge ring_clk);
+        ring_flush = 1;
+        ring_defaults();
+        repeat (3) @(negedge ring_clk);
+
+        // A write offered from the first ring cycle after the reset ends
+        ring_write(SEQUENCER_HOP[2], RING_GROUP_LIMIT, 8'd8);
+        @(negedge ring_clk);
+        ring_rst_n <= 1'b1;
+        ring_settle();
+        scoreboard.limit_cycle = cycle;
+        scoreboard.slot_limit[2] = 8;
+        ring_read_all();
+        ring_wait(4000);
+      end
+    join
+    wait_done(30000);
+    ring_read_all();
+    ring_wait(4000);
+  endtask
+
+  task automatic run_ring();
+    program_t shader;
+    int old_groups[$];
+    bit draining;
+    start_run();
+
+    // Every register at its default, then back-to-back writes and reads
+    ring_read_all();
+    ring_wait(4000);
+    for (int h = 0; h < 8; h++)
+      for (int r = 0; r < 16; r++)
+        ring_write(h, r, 8'($urandom_range(1, 15)));
+    ring_read_all();
+    for (int h = RING_HOPS; h < 8; h++)
+      ring_read(h, 2);
+    ring_wait(8000);
+    ring_write(TOP_HOP, RING_SEQUENCER_ENABLE, 8'h0F);
+    for (int s = 0; s < SEQUENCERS; s++) begin
+      ring_write(SEQUENCER_HOP[s], RING_GROUP_LIMIT, 8'd16);
+      ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_LOW, 8'hFF);
+      ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_HIGH, 8'hFF);
+      ring_write(SEQUENCER_HOP[s], RING_BANK_GATE, 8'h0F);
+    end
+    ring_settle();
+    ring_read_all();
+    ring_wait(4000);
+
+    // Limit 16 to 12 with every slot busy, gate permissions toggled meanwhile
+    throughput_program(3, 0, shader);
+    queue_program(10'd0, shader);
+    feed_until(10'd0, 8, cycle + 600);
+    fork
+      feed_until(10'd0, 8, cycle + 2500);
+      begin
+        set_limit_all(12);
+        foreach (scoreboard.open[i])
+          old_groups.push_back(scoreboard.open[i].id);
+        for (int t = 0; t < 4; t++) begin
+          for (int s = 0; s < SEQUENCERS; s++) begin
+            ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_LOW, (t % 2 == 0) ? 8'h00 : 8'hA5);
+            ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_HIGH, (t % 2 == 0) ? 8'hF0 : 8'h00);
+            ring_write(SEQUENCER_HOP[s], RING_BANK_GATE, 8'(t * 5 % 16));
+          end
+          ring_settle();
+          clocks(150);
+        end
+
+        // Once the groups from before the change are gone, slots 12 to 15 stay unused
+        draining = 1;
+        while (draining) begin
+          clocks(1);
+          draining = 0;
+          foreach (scoreboard.open[i])
+            foreach (old_groups[k])
+              if (scoreboard.open[i].id == old_groups[k])
+                draining = 1;
+        end
+        clocks(4);
+        lane_slot_ceiling = 12;
+      end
+    join
+
+    // Sequencer 2 disabled for a while
+    ring_write(TOP_HOP, RING_SEQUENCER_ENABLE, 8'h0B);
+    ring_settle();
+    scoreboard.enable_cycle = cycle;
+    scoreboard.sequencer_enable = 4'b1011;
+    feed_until(10'd0, 8, cycle + 800);
+    scoreboard.sequencer_enable = 4'b1111;
+    ring_write(TOP_HOP, RING_SEQUENCER_ENABLE, 8'h0F);
+    ring_settle();
+
+    // Limit 0 on sequencer 1 stops its launches
+    ring_write(SEQUENCER_HOP[1], RING_GROUP_LIMIT, 8'd0);
+    ring_settle();
+    scoreboard.limit_cycle = cycle;
+    scoreboard.slot_limit[1] = 0;
+    feed_until(10'd0, 8, cycle + 800);
+    scoreboard.slot_limit[1] = 12;
+    ring_write(SEQUENCER_HOP[1], RING_GROUP_LIMIT, 8'd12);
+    ring_settle();
+    ring_read_all();
+    wait_done(20000);
+    ring_wait(4000);
+  endtask
+
+  task automatic run_program_write();
+    program_t shader;
+    program_t replacement;
+    start_run();
+
+    // First load, then a reload of the same addresses with other bits
+    random_program(20, 20, shader);
+    queue_program(10'd512, shader);
+    random_program(20, 20, shader);
+    queue_program(10'd512, shader);
+    queue_batch(10'd512, 6);
+
+    // Groups running the shader at 256 while it is overwritten
+    throughput_program(2, 0, shader);
+    queue_program(10'd256, shader);
+    queue_batch(10'd256, 16);
+    queue_batch(10'd256, 9);
+    random_program(40, 20, replacement);
+    queue_program(10'd256, replacement);
+    queue_batch(10'd256, 11);
+    queue_batch(10'd256, 16);
+
+    // A quad waiting for its partner launches alone before a store write
+    queue_quad(10'd512, 0, quad_data_for(quad_serial));
+    queue_program(10'd512, shader);
+    queue_quad(10'd512, 0, quad_data_for(quad_serial));
+    queue_quad(10'd512, 1, quad_data_for(quad_serial));
+
+    // The same content written twice
+    queue_program(10'd256, replacement);
+    queue_batch(10'd256, 5);
+    wait_done(40000);
+  endtask
+
+  // Watchdog
+  longint watchdog_cycles;
+
+  initial begin
+    watchdog_cycles = 200000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    scoreboard.error($sformatf("watchdog: run still going at cycle %0d", cycle));
+    scoreboard.report_open(8);
+    finish_run();
+  end
+
+  initial begin
+    string test;
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    void'($value$plusargs("print_limit=%d", scoreboard.print_limit));
+    if (!$value$plusargs("test=%s", test))
+      test = "smoke";
+    $display("test %s, clk period %0.4f ns", test, period_ns);
+    case (test)
+      "smoke": run_smoke();
+      "random": run_random();
+      "conflicts": run_conflicts();
+      "throughput": run_throughput(GROUPS);
+      "throughput12": run_throughput(12);
+      "virus": run_virus();
+      "backpressure": run_backpressure();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "ring": run_ring();
+      "program_write": run_program_write();
+      default: scoreboard.error($sformatf("unknown test %s", test));
+    endcase
+    $display("%0d groups completed, %0d cancelled by resets, %0d quads and store writes taken, %0d ring frames back, %0d cycles",
+             scoreboard.completed, scoreboard.cancelled, quads_taken, ring_frames_back, cycle);
+    finish_run();
+  end
+
+endmodule
