@@ -153,7 +153,7 @@ Partition registers:
 ====== ====================== ======== ===================================================================================
 Index  Name                   Default  Meaning
 ====== ====================== ======== ===================================================================================
-0      group limit            16       groups that may be in flight; values above 16 count as 16, 0 stops launches
+0      group limit            16       groups that may be in flight; values above ``GROUPS`` (12) count as 12, 0 stops launches
 1      slot gate permit 7:0   0xFF     bit s set: slot s may stop its clock while idle
 2      slot gate permit 15:8  0xFF
 3      bank gate permit       0x0F     bit b set: bank b may stop its clock while idle

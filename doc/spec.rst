@@ -1,9 +1,14 @@
 ODAWARA-SEQ specification
 =========================
 
-ODAWARA-SEQ is the fragment shader sequencer cluster of a discrete GPU. The GPU carries 24 of them. A cluster takes fragment quads, packs them into groups of eight fragments and runs each group's shader program on one of four sequencers. A sequencer keeps up to 16 groups in flight and issues one instruction per cycle from the oldest ready group. Three 256-bit operands leave for the execution lanes below the block for each ALU instruction, and the results come back for write-back. A group that issues a texture fetch waits for the texels while the other groups issue, so the 150-cycle texture latency is hidden. The thread and register organization follows *A Single (Unified) Shader GPU Microarchitecture for Embedded Systems* (the multithreaded shader unit, with 16 threads of four elements and 16 registers each) and *The NVIDIA GeForce 8800 GPU*, Hot Chips 2007 (section Streaming Multiprocessor, on switching thread groups to hide texture latency).
+ODAWARA-SEQ is the fragment shader sequencer cluster of a discrete GPU. The GPU carries 24 of them. A cluster takes fragment quads, packs them into groups of eight fragments and runs each group's shader program on one of four sequencers. A sequencer keeps up to 12 groups in flight (``GROUPS``, see below) and issues one instruction per cycle from the oldest ready group. Three 256-bit operands leave for the execution lanes below the block for each ALU instruction, and the results come back for write-back. A group that issues a texture fetch waits for the texels while the other groups issue, so the 150-cycle texture latency is hidden. The thread and register organization follows *A Single (Unified) Shader GPU Microarchitecture for Embedded Systems* (the multithreaded shader unit, with 16 threads of four elements and 16 registers each) and *The NVIDIA GeForce 8800 GPU*, Hot Chips 2007 (section Streaming Multiprocessor, on switching thread groups to hide texture latency).
 
 The design is implemented in ASAP7 at 937.5 MHz (1.0667 ns). Each of the four sequencers is one copy of the hardened partition ``fsc_seq``, and the top level ``fsc_cluster`` holds the shared units. Ports and registers are listed in the Interface document.
+
+Size
+----
+
+Any number of groups in flight from 12 to 16 per sequencer is accepted, and ``GROUPS`` was set to the value whose partition comes nearest the estimate of 24,000 cells. Mapped to ASAP7 (LVT, slow corner, Yosys and ABC with the kit's Liberty, before scan and repair), the partition gave 39,220 cells and 9,639 flops at 16 groups and 36,317 cells and 9,165 flops at 12, so ``GROUPS`` is 12. Both are well above the estimate. The four write buffers alone hold 4,208 flops, and the partition's area is dominated by its eight macros, so its outline changes little between the two. The bench measures 812 per mille at 12 groups, against 884 at 16 with the same RTL.
 
 Levels and clocks
 -----------------
@@ -17,7 +22,7 @@ core clock         ``clk``, 1.0667 ns. It is half the 1.875 GHz DRAM command clo
 ring clock         ``ring_clk``, 5.0 ns, asynchronous to ``clk``
 modes              ``func``, and ``shift`` (scan shift, both clocks at 10.0 ns, ``scan_en`` = 1)
 resets             ``rst_n`` and ``ring_rst_n`` at the top; ``reset_n``, ``ring_reset_n`` and ``config_reset_n`` at a partition
-size parameter     ``fsc_pkg::GROUPS``, groups in flight per sequencer
+size parameter     ``fsc_pkg::GROUPS``, groups in flight per sequencer, 12
 ================== ====================================================================================
 
 Every flop has a synchronous reset or none, because the kit's scan flop has no reset pin. Setup uncertainty is 32 ps and hold uncertainty 8 ps on every clock in every mode.
@@ -95,7 +100,7 @@ END       the whole scoreboard is clear, nothing of the group is in flight betwe
 NOP       always
 ========= ====================================================================================================================
 
-The selector grants the oldest ready group by a 16x16 age matrix, sets the destination's scoreboard bit (and the texture wait flag for TEX) and pops the buffer, all in the same cycle. This is the one-cycle loop that lets different groups, or the same group, issue back to back. Credits are taken at grant and returned when the entry leaves its queue, so the queues never stall the pipeline. TEX and EXPORT leave the crossbar in stage X for their two-entry queues, and the queues drain in issue order. NOP and END need stage A to be free but do not enter it.
+The selector grants the oldest ready group by a 12x12 age matrix, sets the destination's scoreboard bit (and the texture wait flag for TEX) and pops the buffer, all in the same cycle. This is the one-cycle loop that lets different groups, or the same group, issue back to back. Credits are taken at grant and returned when the entry leaves its queue, so the queues never stall the pipeline. TEX and EXPORT leave the crossbar in stage X for their two-entry queues, and the queues drain in issue order. NOP and END need stage A to be free but do not enter it.
 
 With the bench's lane latency of 4, an instruction that reads an ALU result can be selected 10 cycles after the ALU instruction: five cycles to the lane port, four in the lanes, one into the macro's input registers, which clears the scoreboard bit.
 
@@ -172,7 +177,7 @@ The lanes are outside the block. The testbench's lanes return a result four cycl
 Throughput workload
 -------------------
 
-``+test=throughput`` (group limit 16) and ``+test=throughput12`` (limit 12, set over the ring) run a program of repeated iterations of one TEX and 16 ALU instructions. The first ALU instruction of an iteration reads the texels of the previous TEX, every ALU source was written at least four instructions earlier, and the destinations are spread over all four banks. Each run prints ``FIGURE issue_permille N``, the lowest issue rate of the four sequencers over the measured window, times 1000. The target is 750 at both limits. The bench also prints the rate of a fully dependent loop for information.
+``+test=throughput`` (the default group limit, which the partition takes as ``GROUPS``) and ``+test=throughput12`` (limit 12, set over the ring) run a program of repeated iterations of one TEX and 16 ALU instructions. The first ALU instruction of an iteration reads the texels of the previous TEX, every ALU source was written at least four instructions earlier, and the destinations are spread over all four banks. Each run prints ``FIGURE issue_permille N``, the lowest issue rate of the four sequencers over the measured window, times 1000. The target is 750 at both limits. The bench also prints the rate of a fully dependent loop for information.
 
 Floorplan, clocking and power
 -----------------------------

@@ -2,7 +2,7 @@
 package fsc_pkg;
 
   // Group slots per sequencer (12 to 16 are accepted)
-  localparam int GROUPS = 16;
+  localparam int GROUPS = 12;
   localparam int GROUP_BITS = 4;
 
   // Registers of a group, 8 fragments of 32 bits each

@@ -18,7 +18,10 @@ package fsc_bench_pkg;
   class fsc_scoreboard;
     fsc_reference model;
     fsc_group open[$];
-    fsc_group slot_groups[SEQUENCERS][GROUPS][$];
+    // Sized by the slot field and not by GROUPS. Verilator runs a queue method on an element
+    // of a bounds-checked array (any size that is not a power of two) on an empty copy and
+    // writes the copy back, which would drop every other group bound to that slot.
+    fsc_group slot_groups[SEQUENCERS][1 << GROUP_BITS][$];
     logic [GENERATION_BITS-1:0] generation;
     int errors;
     int completed;

@@ -11,7 +11,7 @@ package fsc_bench_programs_pkg;
     return register % BANKS;
   endfunction
 
-  // Every shader opens with an ALU instruction on r0 and r1, whose operands
+  // Every program opens with an ALU instruction on r0 and r1, whose operands
   // are unique to the group, so the scoreboard can tell the groups apart.
   function automatic void smoke_program(output program_t shader);
     shader = {};
@@ -49,8 +49,10 @@ package fsc_bench_programs_pkg;
     shader.push_back(end_program());
   endfunction
 
-  // Random straight-line shader that reads only registers it has written
-  function automatic void random_program(int length, int tex_percent, output program_t shader);
+  // Random straight-line program that reads only registers it has written. With
+  // export_all set it ends by exporting every register it wrote, so that a stray
+  // write to any live register shows in the shaded results.
+  function automatic void random_program(int length, int tex_percent, bit export_all, output program_t shader);
     bit written[REGISTERS];
     int registers[$];
     int choice;
@@ -99,7 +101,13 @@ package fsc_bench_programs_pkg;
       end
     end
 
-    shader.push_back(export_register(last_written, $urandom_range(0, 255)));
+    if (export_all) begin
+      foreach (written[r])
+        if (written[r])
+          shader.push_back(export_register(r, 240 + r));
+    end else begin
+      shader.push_back(export_register(last_written, $urandom_range(0, 255)));
+    end
     shader.push_back(end_program());
   endfunction
 

@@ -713,10 +713,10 @@ module fsc_cluster_tb;
       scoreboard.error($sformatf("cycle %0d: core reset without texture returns (%0d) and lane results (%0d) outstanding",
                                  cycle, u_texture.outstanding(), lane_work()));
     scoreboard.cancel_all();
-    lanes[0].u_lane.delay_pending(cycle + cycles, 120);
-    lanes[1].u_lane.delay_pending(cycle + cycles, 120);
-    lanes[2].u_lane.delay_pending(cycle + cycles, 120);
-    lanes[3].u_lane.delay_pending(cycle + cycles, 120);
+    lanes[0].u_lane.delay_pending(cycle + cycles + 40, 260);
+    lanes[1].u_lane.delay_pending(cycle + cycles + 40, 260);
+    lanes[2].u_lane.delay_pending(cycle + cycles + 40, 260);
+    lanes[3].u_lane.delay_pending(cycle + cycles + 40, 260);
     u_texture.hurry_newest();
     clocks(cycles - RESET_GRACE - 1);
     queue_batch(offered_pc, 2);
@@ -750,7 +750,7 @@ module fsc_cluster_tb;
     clocks(4);
   endtask
 
-  // Keep the intake fed with batches of one shader until a cycle
+  // Keep the intake fed with batches of one program until a cycle
   task automatic feed_until(logic [PC_BITS-1:0] pc, int batch, longint stop_cycle);
     while (cycle < stop_cycle) begin
       if (intake_queue.size() < 2 * batch)
@@ -770,11 +770,11 @@ module fsc_cluster_tb;
     end
   endtask
 
-  task automatic load_random_programs(int count, int length, int tex_percent, ref logic [PC_BITS-1:0] pcs[$]);
+  task automatic load_random_programs(int count, int length, int tex_percent, bit export_all, ref logic [PC_BITS-1:0] pcs[$]);
     program_t shader;
     pcs = {};
     for (int i = 0; i < count; i++) begin
-      random_program($urandom_range(length / 2, length), tex_percent, shader);
+      random_program($urandom_range(length / 2, length), tex_percent, export_all, shader);
       queue_program(PC_BITS'(i * 96), shader);
       pcs.push_back(PC_BITS'(i * 96));
     end
@@ -830,7 +830,7 @@ module fsc_cluster_tb;
   task automatic run_random();
     logic [PC_BITS-1:0] pcs[$];
     start_run();
-    load_random_programs(9, 60, 12, pcs);
+    load_random_programs(9, 60, 12, 0, pcs);
     quad_gap_max = 3;
     feed_random(pcs, 70, 7);
     wait_done(40000);
@@ -895,7 +895,7 @@ module fsc_cluster_tb;
   task automatic run_backpressure();
     logic [PC_BITS-1:0] pcs[$];
     start_run();
-    load_random_programs(8, 50, 20, pcs);
+    load_random_programs(8, 50, 20, 0, pcs);
     tex_ready_percent = 60;
     shade_stall_percent = 20;
     shade_ready_percent = 70;
@@ -930,7 +930,7 @@ module fsc_cluster_tb;
     ring_read_all();
     ring_wait(4000);
 
-    load_random_programs(8, 40, 30, pcs);
+    load_random_programs(8, 40, 30, 1, pcs);
     feed_random(pcs, 16, 5);
     clocks(40);
 
@@ -979,7 +979,7 @@ module fsc_cluster_tb;
     ring_wait(4000);
 
     // A core reset first, so the generation that the ring reset must keep is not 0
-    load_random_programs(8, 40, 30, pcs);
+    load_random_programs(8, 40, 30, 1, pcs);
     feed_random(pcs, 8, 5);
     reset_core(20, pcs[0]);
     fork
@@ -1041,14 +1041,14 @@ module fsc_cluster_tb;
     ring_read_all();
     ring_wait(4000);
 
-    // Limit 16 to 12 with every slot busy, gate permissions toggled meanwhile
+    // Limit lowered by four with every slot busy, gate permissions toggled meanwhile
     throughput_program(3, 0, shader);
     queue_program(10'd0, shader);
     feed_until(10'd0, 8, cycle + 600);
     fork
       feed_until(10'd0, 8, cycle + 2500);
       begin
-        set_limit_all(12);
+        set_limit_all(GROUPS - 4);
         foreach (scoreboard.open[i])
           old_groups.push_back(scoreboard.open[i].id);
         for (int t = 0; t < 4; t++) begin
@@ -1061,7 +1061,7 @@ module fsc_cluster_tb;
           clocks(150);
         end
 
-        // Once the groups from before the change are gone, slots 12 to 15 stay unused
+        // Once the groups from before the change are gone, the top four slots stay unused
         draining = 1;
         while (draining) begin
           clocks(1);
@@ -1072,7 +1072,7 @@ module fsc_cluster_tb;
                 draining = 1;
         end
         clocks(4);
-        lane_slot_ceiling = 12;
+        lane_slot_ceiling = GROUPS - 4;
       end
     join
 
@@ -1092,8 +1092,8 @@ module fsc_cluster_tb;
     scoreboard.limit_cycle = cycle;
     scoreboard.slot_limit[1] = 0;
     feed_until(10'd0, 8, cycle + 800);
-    scoreboard.slot_limit[1] = 12;
-    ring_write(SEQUENCER_HOP[1], RING_GROUP_LIMIT, 8'd12);
+    scoreboard.slot_limit[1] = GROUPS - 4;
+    ring_write(SEQUENCER_HOP[1], RING_GROUP_LIMIT, 8'(GROUPS - 4));
     ring_settle();
     ring_read_all();
     wait_done(20000);
@@ -1106,18 +1106,18 @@ module fsc_cluster_tb;
     start_run();
 
     // First load, then a reload of the same addresses with other bits
-    random_program(20, 20, shader);
+    random_program(20, 20, 0, shader);
     queue_program(10'd512, shader);
-    random_program(20, 20, shader);
+    random_program(20, 20, 0, shader);
     queue_program(10'd512, shader);
     queue_batch(10'd512, 6);
 
-    // Groups running the shader at 256 while it is overwritten
+    // Groups running the program at 256 while it is overwritten
     throughput_program(2, 0, shader);
     queue_program(10'd256, shader);
     queue_batch(10'd256, 16);
     queue_batch(10'd256, 9);
-    random_program(40, 20, replacement);
+    random_program(40, 20, 0, replacement);
     queue_program(10'd256, replacement);
     queue_batch(10'd256, 11);
     queue_batch(10'd256, 16);
