@@ -124,7 +124,7 @@ Architecture findings
 Specification findings
 ----------------------
 
-Each case below was worked through the specification and port contract as they stand, so each fix is a proposal.
+Each case below was worked through the specification and the port contract before the RTL was written. The specification now carries each fix as given in the table.
 
 .. list-table::
    :header-rows: 1
@@ -133,40 +133,40 @@ Each case below was worked through the specification and port contract as they s
    * - ID
      - Failing case
      - Severity
-     - Proposed fix
+     - Fix
      - Covered by
    * - N1
      - Slot 2 of sequencer 0 waits on texels for r9 under generation 1. ``rst_n`` and ``ring_rst_n`` are asserted together for 20 cycles, so the generation is 0 during the reset and 1 again after it. The texture unit is shared across the die and is not reset with one cluster, so it returns the texels at about cycle 150 with generation 1. They are written to r9 of the group now in slot 2 and clear its wait flag.
      - high
-     - A cluster's two resets are asserted together only at power-up or when the texture unit holds no request of that cluster, and a reset in mid-traffic uses ``rst_n`` alone. The integration notes and the reset table state this in place of the claim that the texture unit is reset with the cluster.
+     - A cluster's two resets are asserted together only at power-up or when the lanes and the texture unit hold no work of that cluster, and a reset in mid-traffic uses ``rst_n`` alone. The specification's reset section states this in place of the claim that the texture unit is reset with the cluster.
      - ``+test=reset_core`` with texels in flight
    * - N2
      - The generation advances when the core reset ends, and ``tex_ret_ready`` is already high in the first cycle after it. A generation register that steps at the end of that cycle still holds the old value during it. A stale return for slot 0 r0 in that cycle is then accepted and lands after the r0 write of the first new group, whose beat 0 took slot 0 in the same cycle. The value after a reset of both is also open (0, or 1 if it then advances).
      - medium
-     - The generation is 0 while both resets are asserted. Otherwise it advances by one in the first cycle of a core reset, so it has its new value before any ready rises and is 0 after a reset of both.
+     - The generation is 0 while both resets are asserted. Otherwise it advances by one in the first cycle of a core reset, so it has its new value before any ready rises and is 0 after a reset of both. Built so.
      - ``+test=reset_core`` with a stale return and a launch in the first cycle after the reset, generation checked after every reset combination
    * - N3
      - Four core resets alone of 20 cycles, 40 cycles apart, bring the two-bit generation back to the value it had when a fetch was sent before the first of them. The texels return at about cycle 150 and are written to the new group in that slot.
      - low
-     - The interface states that at most three core resets alone may begin within the texture unit's longest return time.
+     - The specification states that at most three core resets may begin within the texture unit's longest return time.
      - ``+test=reset_core`` with three resets within 150 cycles
    * - N4
      - Bank 1's buffer holds two entries when launch beat 0 is accepted and reaches three from a lane result while bank 1 is read. In the next cycle beat 1 and another lane result enter while one write drains, so the buffer holds four. The port contract calls a full buffer unreachable and argues that only a lane result enters a buffer of three, so a buffer built to that text refuses or loses an entry.
      - low
-     - A launch write waits in a register of its own and enters a bank's buffer under the texture-return rule (at most two entries, no lane result for that bank in the cycle), and a bank takes at most one write other than a lane result per cycle. A buffer then never holds more than three.
+     - Not taken as proposed. Launch beat 0 needs two free entries in banks 0 and 1 and beat 1 follows it, so with a lane result in the same cycle a buffer reaches four entries but never more. From three entries on the buffer writes every cycle and only lane results enter. The specification and port contract now say so.
      - ``+test=conflicts`` with launches into banks held at three entries, with an assertion on the entry count
    * - N5
      - ``tex_ret_ready`` is low while the return queue of the sequencer named in ``tex_ret_tag`` is full, so at the top it depends on the tag of the same cycle. With 530 ps input and 530 ps output budgets, a 1,066.7 ps period and 32 ps uncertainty, that path has -25 ps before any logic. The queue can never fill anyway, because a sequencer has at most 16 fetches outstanding (one per group) and its queue holds 64.
      - medium
-     - ``tex_ret_ready`` is driven by a register and is high whenever the cluster is out of core reset. The documents state why a return queue cannot fill.
+     - A partition never refuses a return out of reset, and the documents state why its queue cannot fill. At the top, ``tex_ret_ready`` comes from a register that is low in core reset and while the east return register holds a beat that has not crossed the row channel.
      - top port timing at SS, ``+test=reset_core`` with a return in the first cycle after the reset
    * - N6
      - ``ring_rst_n`` has no minimum width. A 3 ns pulse is caught by the ``clk`` synchronizer and missed by the ``ring_clk`` one, so ``config_reset_n`` returns the ``clk`` copy of the group limit to 16 while the ring register keeps 12 with nothing pending. The partition then takes 16 groups while the ring reads back 12.
      - medium
-     - ``config_reset_n`` is taken from the ring-domain synchronized reset, synchronized again into ``clk``, so the copies are reset exactly when the ring registers are. The interface states a minimum width for both resets.
+     - The specification states a minimum width of four cycles of its own clock for each reset, so both synchronizers see every legal pulse. ``config_reset_n`` is still synchronized from the pin.
      - ``+test=reset_ring`` with a pulse shorter than one ``ring_clk`` period, then a read-back of the limit and a count of groups in flight
    * - N7
      - The 12 um row channel has 250 horizontal tracks on M4 and 187 on M6, and 311 more on M2. The texture request and return links are 540 wires, which is 124% of M4 and M6 and still 72% with M2, against the 70% planned for every channel cut. The channel cannot be wider than 12 um.
      - medium
-     - Each texture transfer crosses between the spine router and the east port registers as two 128-bit beats, which brings the channel down to about 284 wires (65% of M4 and M6). A cluster never needs more than 0.43 transfers a cycle each way, because each of its 64 groups has at most one fetch outstanding for at least 150 cycles.
+     - Each texture transfer crosses between the spine router and the east port registers (``fsc_texture_port``) as two 128-bit beats, which brings the channel down to about 284 wires (65% of M4 and M6). A cluster needs about 0.18 transfers a cycle each way in the throughput workload, and one every two cycles is offered.
      - top global route with its congestion map, ``+test=throughput``

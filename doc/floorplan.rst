@@ -1,28 +1,28 @@
 Floorplan
 =========
 
-The cluster is a rectangle of 441.1 x 339.7 um (1.30:1). The four partitions sit in a 2x2 array, 2 um inside the west, east and north die edges. A spine of 94 um runs north to south between the two columns and holds the top's logic and the instruction store. A 12 um row channel separates the north and south rows, and an 8 um strip along the south edge holds the port buffers of every lane and shaded port. The west column (``u_seq0`` north, ``u_seq2`` south) is placed R0 and the east column (``u_seq1``, ``u_seq3``) MY, so that every partition turns its spine-side edge to the spine.
+The cluster is a rectangle of 432.27 x 332.64 um (1.30:1). The four partitions sit in a 2x2 array, 2 um inside the west, east and north die edges. A spine of 94 um runs north to south between the two columns and holds the top's logic and the instruction store. A 12 um row channel separates the north and south rows, and an 8 um strip along the south edge holds the port buffers of every lane and shaded port. The west column (``u_seq0`` north, ``u_seq2`` south) is placed R0 and the east column (``u_seq1``, ``u_seq3``) MY, so that every partition turns its spine-side edge to the spine.
 
 Figures below name the run that produced them. The runs are recorded in ``runs/``.
 
 Partition outline
 -----------------
 
-A partition is sized for 54% utilization, counted as cells, taps and macros over the core, from the first synthesis of the partition (run ``seq-synth-1``, with ``GROUPS`` at 16). The scan swap adds 0.073 um2 to each of the 9,560 flops before the outline is used, so the netlist that gets placed is counted.
+A partition is sized for 54% utilization, counted as cells, taps and macros over the core, from the first synthesis of the partition at the committed ``GROUPS`` of 12 (run ``seq-synth-1``). The scan swap adds 0.073 um2 to each of the 9,181 flops before the outline is used, so the netlist that gets placed is counted.
 
 =========================================== =============
 Item                                        Area (um2)
 =========================================== =============
-standard cells of the first synthesis       6,357
-scan flops in place of plain flops          697
-taps and row ends                           360
+standard cells of the first synthesis       5,931
+scan flops in place of plain flops          669
+taps and row ends (4,525 cells)             130
 four 64x256 banks (33.25 x 46.80 um)        6,224
 four 64x64 return queue macros              936
-total                                       14,574
-core at 54%                                 26,989
+total                                       13,890
+core at 54%                                 25,722
 =========================================== =============
 
-The die's 1.3:1 ratio ties the partition's width to its height. With the spine (94 um), two die margins (2 um), the row channel (12 um), the south strip (8 um) and the north margin (2 um), the die is 2w + 98 wide and 2h + 22 high, so w = 1.3h - 34.7. Solved for the core area, and rounded up to whole rows (0.27 um) and sites (0.054 um), the partition is 171.558 x 158.76 um. Its core leaves one row at the north and south edges, where a rail would otherwise lie half outside the die, and four sites at the west and east edges. The core is 171.126 x 158.22 um.
+The die's 1.3:1 ratio ties the partition's width to its height. With the spine (94 um), two die margins (2 um), the row channel (12 um), the south strip (8 um) and the north margin (2 um), the die is 2w + 98 wide and 2h + 22 high, so w = 1.3h - 34.7. Solved for the core area, and rounded up to whole rows (0.27 um) and sites (0.054 um), the partition is 167.13 x 155.25 um. Its core leaves one row at the north and south edges, where a rail would otherwise lie half outside the die, and four sites at the west and east edges. The core is 166.698 x 154.71 um (25,790 um2, 53.9%).
 
 The flow removes the buffers of synthesis at the floorplan and adds its own while placing, so the placed design does not stay at 54%. The floorplan check allows 50 to 60% on the placed design.
 
@@ -50,19 +50,21 @@ Every macro has a keep-out of 1 um on every side, in which no row is made. Every
 Partition pins
 --------------
 
-Pins are spread evenly over their stretch of an edge, in bus order, taking the layers in turn. Pins of one layer keep at least one free track between them, so no layer of any stretch is used above 50%. The lane pins are in the same order as the top's lane ports, which lie straight below them.
+Pins are spread evenly over their stretch of an edge, in bus order, taking the layers in turn. Pins of one layer keep at least one free track between them, so no layer of any stretch is used above 50%. The lane pins are in the same order as the top's lane ports, which lie straight below them. The table gives the stretches as fractions of the 155.25 um east edge or the 167.13 um south edge.
 
-================================= ======== ================ ======= ========== =========== =====
-Group                             Edge     Stretch (height) Pins    Layers     Tracks      Use
-================================= ======== ================ ======= ========== =========== =====
-quad intake, ``group_done_valid`` east     0.72 to 0.98     278     M4, M6     860, 645    16%, 22%
-``clk``, ``reset_n``, ``config``  east     0.69 to 0.71     3       M4, M6     66, 50      2%
-texture request and return        east     0.36 to 0.68     538     M4, M6     1,058, 794  25%, 34%
-fetch                             east     0.26 to 0.35     87      M4, M6     298, 223    15%, 19%
-shaded results                    east     0.02 to 0.25     278     M4, M6     761, 571    18%, 24%
-lane operands and results         south    0.03 to 0.97     1,063   M5         3,359       32%
-ring, scan                        west     0.02 to 0.25     71      M4, M6     761, 571    5%, 6%
-================================= ======== ================ ======= ========== =========== =====
+================================= ======== ================ ======= ========== =========== =========
+Group                             Edge     Stretch          Pins    Layers     Tracks      Use
+================================= ======== ================ ======= ========== =========== =========
+quad intake, ``group_done_valid`` east     0.74 to 0.98     278     M4, M6     776, 582    18%, 24%
+ring, scan, ``ring_clk``          east     0.69 to 0.73     71      M4, M6     129, 97     27%, 37%
+``clk``, ``reset_n``, ``config``  east     0.67 to 0.68     3       M4, M6     32, 24      6%, 4%
+texture request and return        east     0.35 to 0.66     538     M4, M6     1,003, 752  27%, 36%
+fetch                             east     0.25 to 0.34     87      M4, M6     291, 218    15%, 20%
+shaded results                    east     0.02 to 0.24     278     M4, M6     711, 534    20%, 26%
+lane operands and results         south    0.03 to 0.97     1,063   M5         3,273       32%
+================================= ======== ================ ======= ========== =========== =========
+
+Every pin but the lanes' is on the spine side. The top has no horizontal layer over a partition, so a top net to the far edge of a partition would have to go round it through a channel; the ring and scan therefore reach the top's west pins through the row channel and the spine.
 
 The partition routes on M2 to M6. Its supply pins are its M6 straps.
 
@@ -89,14 +91,14 @@ other scan chains (functional)   clk     355 ps    355 ps    19 fF
 every port in shift mode         either  3.2 ns    3.2 ns
 ================================ ======= ========= ========= ===========
 
-Minimum delays are 0, so the partition closes its own hold at its pins. Inputs get a 70 ps transition, that of a BUFx4 into 28 fF, and the clocks 40 ps. The partition's constraints have no driving cell, because its timing model is written from them.
+Minimum delays are 0, so the partition closes its own hold at its pins. Every input, the clocks too, is driven by a BUFx4 as at the top's edge. The timing model is written from the same constraints with a 70 ps transition in place of the driving cell (that of a BUFx4 into 28 fF), because ``write_timing_model`` would count the driving cell into every arc.
 
 Top outline and cuts
 --------------------
 
 The spine is sized by its busiest cut. Quad links run down from the distributor at the north end, shaded results to the output router at the south end, and the texture and fetch links to the router and crossbar in the middle. Just south of the row channel, within the instruction store, the links of all four partitions add up to 2,362 wires: the south partitions' quad (554), texture (1,076) and fetch (174) links and the north partitions' shaded links (556). The order of the pin groups on the partition edge does not change this figure, since every link must reach the middle. Over the instruction store only M5 and M7 are free, 36.5 tracks per um, so a 94 um spine puts the cut at 69%.
 
-The row channel carries the texture links from the router to the port registers at the east edge as two beats of 128 bits, about 286 wires, on 437 tracks of M4 and M6 in 12 um (65%).
+The row channel carries the texture links from the router to the port registers at the east edge as two beats of 128 bits, about 286 wires, on 437 tracks of M4 and M6 in 12 um (65%). West of the spine it carries the scan chains of the four partitions and of the top, the ring and the resets from the west pins, about 248 wires (57%).
 
 ============================ ======== ================== ======= ========== ======
 Group                        Edge     Stretch            Pins    Layers     Use
@@ -104,7 +106,7 @@ Group                        Edge     Stretch            Pins    Layers     Use
 ``clk``                      north    spine middle       1       M5
 quad intake                  north    over the spine     269     M5, M7     8%, 10%
 lanes of a south partition   south    below its pins     1,063   M5         32%
-lanes of a north partition   south    below its pins     1,063   M7         42%
+lanes of a north partition   south    below its pins     1,063   M7         43%
 shaded results               south    over the spine     279     M5, M7     8%, 10%
 texture request and return   east     80 um, row channel 540     M4, M6     16%, 22%
 ring, resets, scan           west     80 um, row channel 247     M4, M6     7%, 10%
@@ -124,4 +126,4 @@ The partition grid has M1 and M2 rails, M5 straps (0.12 um every 5.4 um) and M6 
 Scan
 ----
 
-The partition has 24 chains and the top 16, each of one clock and at most 500 flops. Chain 0 of each level holds the ring_clk flops, the others the clk flops. Chains are stitched by location after global placement: each takes a band of rows, runs east along its lower half and back west along its upper half, so that both ends lie at the west edge with the scan ports. A chain never ends on the first stage of a synchronizer. The scan flop has only an inverted output, so the data inverts at every flop of a chain.
+The partition has 24 chains and the top 16, each of one clock and at most 500 flops. Chain 0 of each level holds the ring_clk flops, the others the clk flops. Chains are stitched by location after global placement: each takes a band of rows, runs away from the scan ports along its lower half and back along its upper half, so that both ends lie at the edge of the scan ports (the spine side of a partition, the west edge of the top). A chain never ends on the first stage of a synchronizer. The scan flop has only an inverted output, so the data inverts at every flop of a chain.

@@ -1,0 +1,65 @@
+# fsc_cluster top level, with the placed fsc_seq abstract four times
+export DESIGN_NAME = fsc_cluster
+export PLATFORM = asap7
+FLOW_DIR = flow/fsc_cluster
+PARTITION_VIEWS = build/fsc_seq/views
+
+# Synthesis: fsc_seq is a black box with the partition's timing model, so
+# its own module is left out of the design description's file list
+export VERILOG_FILES = $(filter-out rtl/fsc_seq.sv,$(shell python3 -c 'import json; print(*json.load(open("designs/fsc_cluster.json"))["files"])'))
+export SDC_FILE = constraints/fsc_cluster.flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# Macros: the instruction store and the partition. The partition's own
+# macros are cells to synthesis too, so that the partition's other modules
+# in the file list elaborate.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_VIEWS)/fsc_seq.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_VIEWS)/fsc_seq_slow.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export DIE_AREA = 0 0 432.27 332.64
+export CORE_AREA = 0.216 0.27 432.054 332.37
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Corners, from the floorplan's repair on, and a typical one
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_VIEWS)/fsc_seq_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_VIEWS)/fsc_seq_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_VIEWS)/fsc_seq_typical.lib
+
+# Placement, with the port buffers made by the flow's own hook. Timing-driven
+# global placement would remove them first; the top's few cells are placed
+# by wire length and repaired after detailed placement.
+export PLACE_DENSITY = 0.60
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 0
+
+# Most of the top is the partitions, where no row is. At the stock density
+# penalty the cells pulled toward partition pins kept the overflow near 0.6
+# for over 1,000 iterations; a penalty about twelve times the stock one settles by 0.1.
+export GLOBAL_PLACEMENT_ARGS = -init_density_penalty 0.001
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+
+# Scan: chain 0 holds the ring_clk flops, chains 1 to 15 the clk flops. The
+# partitions' chains pass through the top as wires.
+export SCAN_CLOCK_CHAINS = ring_clk 1 clk 15
+export SCAN_MAX_LENGTH = 500
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_ASYNC_INPUTS = rst_n ring_rst_n

@@ -1,0 +1,46 @@
+# Floorplan of fsc_cluster: the macros first, since the lane pins line up
+# with the partitions' own lane pins, then every pin by edge and layer
+source flow/edge_pins.tcl
+source flow/fsc_cluster/macros.tcl
+set block [ord::get_db_block]
+
+# Lanes: each top pin straight below the partition pin that it serves, on M5
+# for the south partitions and on M7 for the north ones, whose links cross
+# the row channel and the south partition on M7
+foreach {partition layer} {u_seq0 M7 u_seq1 M7 u_seq2 M5 u_seq3 M5} {
+  set index [string index $partition end]
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]] getGridX]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  foreach term [[$block findInst $partition] getITerms] {
+    if {![string match lane_* [[$term getMTerm] getName]]} {
+      continue
+    }
+    set port [lindex [[$term getNet] getBTerms] 0]
+    if {$port eq ""} {
+      utl::error FLW 952 "$partition/[[$term getMTerm] getName] reaches no lane port"
+    }
+    set box [$term getBBox]
+    set target [expr {([$box xMin] + [$box xMax]) / 2}]
+    place_edge_pin $block [$port getName] bottom $layer [expr {$origin + round(($target - $origin) / $pitch) * $pitch}]
+  }
+}
+
+# Spine: quad intake and the clock on the north edge, shaded results on the
+# south edge, both over the spine
+set spine_west [expr {[[[$block findInst u_seq0] getBBox] xMax] / 1000.0}]
+set spine_east [expr {[[[$block findInst u_seq1] getBBox] xMin] / 1000.0}]
+set spine_middle [expr {($spine_west + $spine_east) / 2}]
+place_edge_pins $block {clk} top [expr {$spine_middle - 1}] [expr {$spine_middle + 1}] {M5}
+place_edge_pins $block {quad_*} top [expr {$spine_west + 4}] [expr {$spine_east - 4}] {M5 M7}
+place_edge_pins $block {shade_*} bottom [expr {$spine_west + 4}] [expr {$spine_east - 4}] {M5 M7}
+
+# Texture links on the east edge, centred on the row channel where their
+# port registers sit
+set channel_middle [expr {([[[$block findInst u_seq1] getBBox] yMin] + [[[$block findInst u_seq3] getBBox] yMax]) / 2000.0}]
+place_edge_pins $block {tex_*} right [expr {$channel_middle - 40}] [expr {$channel_middle + 40}] {M4 M6}
+
+# Ring, resets and scan on the west edge, centred on the row channel
+place_edge_pins $block {ring_clk rst_n ring_rst_n ring_* scan_*} left [expr {$channel_middle - 40}] [expr {$channel_middle + 40}] {M4 M6}
+
+check_all_placed $block

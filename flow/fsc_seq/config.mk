@@ -1,0 +1,53 @@
+# fsc_seq partition, hardened once and placed four times in fsc_cluster
+export DESIGN_NAME = fsc_seq
+export PLATFORM = asap7
+FLOW_DIR = flow/fsc_seq
+
+# Synthesis
+export VERILOG_FILES = $(shell python3 -c 'import json; print(*json.load(open("designs/fsc_seq.json"))["files"])')
+export SDC_FILE = constraints/fsc_seq.flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# Macros, with their typical view at every corner
+MACRO_NAMES = fakeram7_64x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export DIE_AREA = 0 0 167.13 155.25
+export CORE_AREA = 0.216 0.27 166.914 154.98
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Corners, from the floorplan's repair on, and a typical one for the views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Placement. The placer's own congestion estimate read 1.40 where global
+# routing found 15 congested gcells, and its routability passes took half
+# of the flow's time, so they are left out.
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+
+# Scan: chain 0 holds the ring_clk flops, chains 1 to 23 the clk flops
+export SCAN_CLOCK_CHAINS = ring_clk 1 clk 23
+export SCAN_MAX_LENGTH = 500
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
