@@ -33,7 +33,7 @@ The four banks form a 2x2 cluster against the north edge. The left pair is mirro
 
 The return queue is one column of four 64x64 macros (R0), east of the right banks across a 10 um channel that carries their pins, from the north edge down in slice order. The group table, ready selector and fetch unit fill the spine side of the partition beside and below it, next to the fetch pins.
 
-The column width comes from its busiest cut. Below the lower banks the column carries the 768 operand bits to the lane pins and the 256 lane result bits north to the write buffers, about 1,030 wires. On M5 (0.048 um pitch) and half of M3 (the other half serves the cells), 44 um gives 1,528 tracks, so the cut is at 67%. The plan's 30 um would put it near 100%.
+The column width comes from its busiest cut. Below the lower banks the column carries the 768 operand bits to the lane pins and the 256 lane result bits north to the write buffers, about 1,030 wires. On M5 (0.048 um pitch) and half of M3 (the other half serves the cells), 44 um gives 1,528 tracks, so the cut is at 67%. A 30 um column would put it near 100%.
 
 =========================== ======== ==============================================
 Gap                         Width    Note

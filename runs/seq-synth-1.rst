@@ -18,7 +18,7 @@ partition, all cells      50,202       46,810
 standard-cell area        6,357 um2    5,931 um2
 ========================= ============ ============
 
-Both counts are about twice the 24,000 cells that the plan estimated, and 12 groups come nearest to it. The write buffers (four entries of 256 bits in each of four banks, 4,096 flops with their entry and drain muxes) and the operand collector's 768-bit crossbar and holding registers make up 60% of the cells and do not depend on ``GROUPS``. The count is still under the 72,000 cells (1.5 times the planned 48,000) that sign-off's size check allows.
+Both counts are about twice the estimate of 24,000 cells for a partition, and 12 groups come nearest to it. The write buffers (four entries of 256 bits in each of four banks, 4,096 flops with their entry and drain muxes) and the operand collector's 768-bit crossbar and holding registers make up 60% of the cells and do not depend on ``GROUPS``. The count is still under the 72,000 cells (1.5 times the 48,000 of the size limit) that sign-off's size check allows.
 
 Yosys log lines, at 16 and at 12 groups::
 

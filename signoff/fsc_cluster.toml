@@ -7,6 +7,13 @@ synth = "build/fsc_cluster/results/1_synth.v"
 odb = "build/fsc_cluster/results/6_final.odb"
 gds = "build/fsc_cluster/results/6_final.gds"
 
+# Scan ports are quiet in functional mode and get a nominal third of the period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fsc_cluster.func.sdc"]
