@@ -79,6 +79,10 @@ set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 # The resets are asynchronous pins that only the reset synchronizers sample.
 # Each is bounded to one core period, the shorter of its two clocks, and
 # has no hold check.
+# Each pin is referred to its synchronizer's clock at no delay, so that it has
+# an arrival and its paths are checked; the bound below then applies.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 1066.7 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

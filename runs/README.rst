@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) unless the record says otherwise. WNS and TNS are setup slack in ns, hold is the worst hold slack, overflow is the global router's, DRC the router's violation count, and area the standard-cell area in um2.
+One row for each run that decided something, failed ones too. Figures are at the slow corner (SS, 0.63 V, 100 C). WNS and TNS are setup slack, hold is the worst hold slack with ideal clocks (no clock tree has been built yet), overflow is the global router's count of congested gcells, and area is the standard-cell area. No run has reached detailed routing, so there is no DRC count yet.
 
 .. list-table::
    :header-rows: 1
@@ -10,10 +10,71 @@ One row per run that decided something. Figures are at the slow corner (SS, 0.63
      - Level
      - Commit
      - Stage reached
-     - WNS
-     - TNS
-     - Hold
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
      - Overflow
      - DRC
-     - Area
-     - Record
+     - Area (um2)
+   * - seq-synth-1
+     - fsc_seq
+     - 6960bf4
+     - synthesis
+     -  
+     -  
+     -  
+     -  
+     -  
+     - 6,357
+   * - seq-gp-0
+     - fsc_seq
+     - trial
+     - global placement
+     - -230
+     -  
+     -  
+     - placer 12% of tiles
+     -  
+     - 13,590
+   * - seq-place-1
+     - fsc_seq
+     - 6960bf4
+     - placement, 16 groups
+     - -11.4
+     - -650
+     - -14.7
+     - 15
+     -  
+     - 7,345
+   * - seq-place-2
+     - fsc_seq
+     - 03a3a87
+     - placement, 12 groups
+     - -6.3
+     - -134
+     - -14.5
+     - 218
+     -  
+     - 6,797
+   * - seq-place-3
+     - fsc_seq
+     - 03a3a87
+     - placement and abstract
+     - -4.1
+     - -19.2
+     - -14.9
+     - 180
+     -  
+     - 6,794
+   * - cluster-place-1
+     - fsc_cluster
+     - 03a3a87
+     - floorplan, placement did not settle
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
+
+Each run has its record beside this file, under the run's name.

@@ -14,6 +14,12 @@ modes = ["func"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
 
+# Reset pins, asynchronous, referred to their synchronizers' clocks at no delay
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fsc_cluster.func.sdc"]

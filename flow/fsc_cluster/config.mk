@@ -49,6 +49,10 @@ export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 
+# The routability passes reverted to snapshots without settling, as on the
+# partition, and the global router is the judge of congestion.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Most of the top is the partitions, where no row is. At the stock density
 # penalty the cells pulled toward partition pins kept the overflow near 0.6
 # for over 1,000 iterations; a penalty about twelve times the stock one settles by 0.1.

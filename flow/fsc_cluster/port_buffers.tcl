@@ -1,8 +1,11 @@
 # Port buffers, and fences that keep port logic off the partitions. A north
 # partition's lane buffer would otherwise sit halfway along its link, over
-# the south partition, and the texture port registers over the east
-# partitions beside their pins, where no row is.
+# the south partition, and other port logic over the partitions, where no row is.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+
+# Supplies of the new buffers, before the lane buffers are marked do not
+# touch, which global_connect would skip
+global_connect
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set south_strip 8.0
@@ -18,10 +21,9 @@ proc fence {block name box} {
 # Lane and shaded port buffers in the south strip
 set strip [fence $block south_strip [list [$core xMin] [$core yMin] [$core xMax] [expr {round(1000 * ($south_strip - $keep_out))}]]]
 
-# Texture port in the row channel east of the spine
-set east_column [[$block findInst u_seq3] getBBox]
-set channel [fence $block texture_port [list [$east_column xMin] [expr {[$east_column yMax] + round(1000 * $keep_out)}] \
-  [$core xMax] [expr {[[[$block findInst u_seq1] getBBox] yMin] - round(1000 * $keep_out)}]]]
+# The texture port is not fenced. A fence over the east half of the row
+# channel held the global placer's overflow at 0.9 there (cluster-place-1),
+# so the port is placed by wire length for now.
 
 # A lane link is one wire from the partition pin to its port buffer, a
 # BUFx4, with no repeater, as the partition's lane budget assumes
@@ -40,9 +42,6 @@ foreach port [$block getBTerms] {
     if {[string match lane* $name] || [string match shade_* $name]} {
       $strip addInst $inst
       incr fenced
-    } elseif {[string match tex_* $name]} {
-      $channel addInst $inst
-      incr fenced
     }
     if {[string match lane* $name]} {
       $inst setDoNotTouch 1
@@ -52,12 +51,6 @@ foreach port [$block getBTerms] {
         }
       }
     }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match u_texture_port/* [$inst getName]]} {
-    $channel addInst $inst
-    incr fenced
   }
 }
 utl::info FLW 970 "cells fenced off the partitions: $fenced"
