@@ -1,14 +1,36 @@
 # ODAWARA-SEQ
 
-ODAWARA-SEQ is the fragment shader sequencer cluster of a discrete GPU: four multithreaded sequencers, each a hardened partition `fsc_seq` with its register banks, and a top level `fsc_cluster` with the quad distributor, the instruction store and the texture and output routers. Each sequencer keeps up to 16 groups of eight fragments in flight and issues one instruction a cycle from the oldest ready group, switching groups at every texture fetch so that the 150-cycle texture latency is hidden. It is built in ASAP7 at 937.5 MHz with 36 SRAM macros.
+ODAWARA-SEQ is the fragment shader sequencer cluster of a discrete GPU: four multithreaded sequencers, each a hardened partition `fsc_seq` with its register banks, and a top level `fsc_cluster` with the quad distributor, the instruction store and the texture and output routers. Each sequencer keeps up to 12 groups of eight fragments in flight (the specification accepts 12 to 16) and issues one instruction a cycle from the oldest ready group, switching groups at every texture fetch so that the 150-cycle texture latency is hidden. It is built in ASAP7 at 937.5 MHz with 36 SRAM macros.
 
-LAYOUT_PICTURE
+![fsc_seq placed on its outline, run seq-place-3](runs/seq-place-3.png)
 
-The design is **not signed off**. This checkout holds the RTL, the testbench, the constraints and the flow through placement of both levels. Every target that is not yet met or not yet measured is listed in `signoff/pending` and in the table below.
+The partition `fsc_seq` after placement (run seq-place-3): the four register banks in the north, the return queue column beside them, and the logic of the bank column and the spine side in grey.
+
+The design is **not signed off**. This checkout holds the RTL, the testbench, the constraints and the flow through placement of both levels. The table below marks each target that is not yet met or not yet measured, and `signoff/pending` lists the sign-off checks that fail today.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from the runs named in the last column, on the commit that each record gives. Nothing has been routed yet, so every timing figure is from placement with ideal clocks.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty, 5% OCV | `fsc_seq` placed: WNS -4.1 ps, TNS -19.2 ps (within the 53 ps allowed at placement); `fsc_cluster`: not yet placed | seq-place-3, cluster-place-1 |
+| Hold at SS and FF | no negative slack, 8 ps uncertainty | not measured: no clock tree yet (-14.9 ps at the SRAM inputs with ideal clocks) | seq-place-3 |
+| SLVT share | at most 28% of cells | 11.9% of `fsc_seq` | seq-place-3 |
+| Issue rate | at least 750 per mille at 12 and at 16 groups | 812 (`+test=throughput`), 812 (`+test=throughput12`) | `signoff run signoff/fsc_cluster.toml --only bench`, commit 03a3a87 |
+| Groups in flight | 12 to 16 | `GROUPS` = 12, nearest the cell estimate | seq-synth-1 |
+| Cells | about 24,000 a partition and 14,500 in the top | 46,810 (`fsc_seq` synthesis), 48,760 placed; 21,571 in the top after synthesis | seq-synth-1, seq-place-3, cluster-place-1 |
+| SRAM macros | 36 | 36 (16 + 16 + 4) | |
+| Outline | near 1.3:1, partitions at 54%, channels at most 12 um | 432.27 x 332.64 um (1.30:1); partition 167.13 x 155.25 um at 54.6% placed; channels 12 um or less | seq-place-3, `doc/floorplan.rst` |
+| Scan | chains of at most 500 flops, one clock each | `fsc_seq`: 24 chains of at most 395 flops | seq-place-3 |
+| I/O delays | quad 430 ps, lanes and shade 480 ps, texture 530 ps, ring 2.0 ns | in the constraints; early sign-off of `fsc_seq` passes | seq-place-3 |
+| Clock insertion and skew | at most 595 ps (350 in a partition), skew at most 100 ps | not measured: no clock tree yet | |
+| Static IR drop | at most 3% per rail at 1.25 times virus power | not measured | |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power | set in the flow; nothing routed yet | |
+| Mutants | 85% of 30, 70% of 20 in control | `fsc_seq` passes; `fsc_cluster` 25 of 30 (83%), listed in `signoff/pending` | `signoff run --only mutants` at both levels, commit 8478095 |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/fsc_cluster.toml --only coverage`, commit 03a3a87 |
+
+What is open: the top's placement and timing, clock trees, routing, power grid sizing and IR drop, hold at FF, GDS, and the full sign-off run of both levels. No level has been signed off.
 
 ## Using it
 
