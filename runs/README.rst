@@ -77,4 +77,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      -  
      -  
 
+   * - cluster-place-2
+     - fsc_cluster
+     - 6d4ca47
+     - detailed placement, repair stopped
+     - -1,070
+     - -1,982,000
+     -  
+     -  
+     -  
+     -  
+
 Each run has its record beside this file, under the run's name.

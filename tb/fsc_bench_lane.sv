@@ -58,15 +58,15 @@ module fsc_bench_lane
     pending.insert(i, result);
   endfunction
 
-  // Work issued before a core reset comes back after it: the oldest result at
-  // once, so that it waits at the port for the first cycle after the reset,
-  // and the rest spread over the cycles from first on.
-  task automatic delay_pending(longint first, int spread);
+  // Work issued before a core reset comes back after it, spread over the
+  // cycles from first on. With present_one set the oldest result comes at
+  // once, so that it waits at the port for the first cycle after the reset.
+  task automatic delay_pending(longint first, int spread, bit present_one);
     result_t moved[$];
     moved = pending;
     pending = {};
     foreach (moved[i]) begin
-      moved[i].due = (i == 0) ? cycle : first + $urandom_range(0, spread);
+      moved[i].due = (present_one && i == 0) ? cycle : first + $urandom_range(0, spread);
       insert(moved[i]);
     end
   endtask

@@ -33,6 +33,11 @@ package fsc_bench_pkg;
     longint enable_cycle;
     logic [SEQUENCERS-1:0] sequencer_enable;
 
+    // Groups accepted after usage_cycle: how many each sequencer ran, and its highest slot
+    longint usage_cycle;
+    int usage_groups[SEQUENCERS];
+    int usage_top_slot[SEQUENCERS];
+
     function new();
       model = new();
       generation = '0;
@@ -45,6 +50,7 @@ package fsc_bench_pkg;
         slot_limit[s] = GROUPS;
       enable_cycle = 0;
       sequencer_enable = '1;
+      start_usage(0);
     endfunction
 
     // Each kind of error is printed a few times and then only counted
@@ -138,9 +144,22 @@ package fsc_bench_pkg;
       return null;
     endfunction
 
+    function void start_usage(longint cycle);
+      usage_cycle = cycle;
+      foreach (usage_groups[s]) begin
+        usage_groups[s] = 0;
+        usage_top_slot[s] = -1;
+      end
+    endfunction
+
     function void bind_group(fsc_group group, int sequencer, int slot, longint cycle);
       group.sequencer = sequencer;
       group.slot = slot;
+      if (group.accepted_cycle > usage_cycle) begin
+        usage_groups[sequencer]++;
+        if (slot > usage_top_slot[sequencer])
+          usage_top_slot[sequencer] = slot;
+      end
       slot_groups[sequencer][slot].push_back(group);
       if (group.accepted_cycle > limit_cycle && slot >= slot_limit[sequencer])
         error($sformatf("cycle %0d: group %0d accepted at cycle %0d runs in slot %0d of sequencer %0d, above the group limit %0d",

@@ -111,6 +111,27 @@ package fsc_bench_programs_pkg;
     shader.push_back(end_program());
   endfunction
 
+  // Registers written once near the start and exported at the end, with a
+  // tail of texture fetches between, so that a stray write to any of them
+  // while the group waits shows in the shaded results.
+  function automatic void long_lived_program(int tail, output program_t shader);
+    shader = {};
+    shader.push_back(alu(OP_ADD, 2, 0, 1, 0, 3'b011));
+    shader.push_back(alu(OP_XOR, 3, 0, 1, 0, 3'b011));
+    for (int r = 4; r < 15; r++)
+      shader.push_back(alu(OP_MAD, r, r - 1, r - 2, 0, 3'b111));
+    shader.push_back(alu(OP_SUB, 15, 14, 1, 0, 3'b011));
+    for (int i = 0; i < tail; i++) begin
+      if (i % 4 == 0)
+        shader.push_back(tex(15, 2 + i % 13));
+      else
+        shader.push_back(alu(OP_ADD, 15, 15, 2 + i % 13, 0, 3'b011));
+    end
+    for (int r = 0; r < REGISTERS; r++)
+      shader.push_back(export_register(r, r));
+    shader.push_back(end_program());
+  endfunction
+
   // Sources and results crowd into bank 0 so that its write buffer fills
   // while reads keep winning the bank, and the write-priority rule must act.
   function automatic void conflict_program(int length, output program_t shader);

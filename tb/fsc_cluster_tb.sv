@@ -6,12 +6,13 @@ module fsc_cluster_tb;
   import fsc_bench_pkg::*;
   import fsc_bench_programs_pkg::*;
 
-  // Cycles from a reset assertion until the ports behind it must be quiet
-  localparam int RESET_GRACE = 8;
-  localparam int RING_RESET_GRACE = 6;
+  // A reset reaches the logic on the third edge after the pin changes, so a
+  // registered ready or valid is low from the fifth sampling edge on
+  localparam int RESET_GRACE = 5;
+  localparam int RING_RESET_GRACE = 5;
 
-  // Cycles after a core reset ends by which lane result ready must be high
-  localparam int READY_GRACE = 16;
+  // Lane result ready is high from the fifth edge after the core reset ends
+  localparam int READY_GRACE = 4;
 
   localparam real RING_PERIOD_NS = 5.0;
   localparam int RING_HOPS = 5;
@@ -701,22 +702,24 @@ module fsc_cluster_tb;
   // Core reset alone. The lanes and texture unit keep their work and return it
   // afterwards with an older generation, which the cluster must drop. A lane
   // result, texels and a quad wait at the ports for the first cycle after it.
-  task automatic reset_core(int cycles, logic [PC_BITS-1:0] offered_pc);
-    for (int i = 0; i < 5000 && !(u_texture.outstanding() > 0 && lane_busy()); i++)
-      clocks(1);
+  task automatic reset_core(int cycles, logic [PC_BITS-1:0] offered_pc, bit wait_for_work);
+    if (wait_for_work)
+      for (int i = 0; i < 5000 && !(u_texture.outstanding() > 0 && lane_work() >= ((i < 2000) ? 6 : 1)); i++)
+        clocks(1);
     rst_n <= 1'b0;
+    $display("cycle %0d: core reset, %0d texture returns and %0d lane results outstanding", cycle, u_texture.outstanding(), lane_work());
     scoreboard.generation = scoreboard.generation + 1'b1;
     intake_queue = {};
     intake_presenting = 0;
     clocks(RESET_GRACE);
-    if (u_texture.outstanding() == 0 || lane_work() == 0)
+    if (wait_for_work && (u_texture.outstanding() == 0 || lane_work() == 0))
       scoreboard.error($sformatf("cycle %0d: core reset without texture returns (%0d) and lane results (%0d) outstanding",
                                  cycle, u_texture.outstanding(), lane_work()));
     scoreboard.cancel_all();
-    lanes[0].u_lane.delay_pending(cycle + cycles + 40, 260);
-    lanes[1].u_lane.delay_pending(cycle + cycles + 40, 260);
-    lanes[2].u_lane.delay_pending(cycle + cycles + 40, 260);
-    lanes[3].u_lane.delay_pending(cycle + cycles + 40, 260);
+    lanes[0].u_lane.delay_pending(cycle + cycles + 250, 250, 1);
+    lanes[1].u_lane.delay_pending(cycle + cycles + 250, 250, 0);
+    lanes[2].u_lane.delay_pending(cycle + cycles + 250, 250, 0);
+    lanes[3].u_lane.delay_pending(cycle + cycles + 250, 250, 0);
     u_texture.hurry_newest();
     clocks(cycles - RESET_GRACE - 1);
     queue_batch(offered_pc, 2);
@@ -735,10 +738,6 @@ module fsc_cluster_tb;
   function automatic int lane_work();
     return lanes[0].u_lane.outstanding() + lanes[1].u_lane.outstanding() +
            lanes[2].u_lane.outstanding() + lanes[3].u_lane.outstanding();
-  endfunction
-
-  function automatic bit lane_busy();
-    return lane_operand_valid[0] || lane_operand_valid[1] || lane_operand_valid[2] || lane_operand_valid[3];
   endfunction
 
   function automatic int stale_work();
@@ -799,9 +798,22 @@ module fsc_cluster_tb;
     end
   endtask
 
+  // Writes back to back at each node, so that later ones arrive while an
+  // earlier one is crossing into clk. The last must win.
+  // With every slot kept busy, each sequencer must reach its top slot
+  task automatic check_usage(int top_slot [SEQUENCERS], string when);
+    for (int s = 0; s < SEQUENCERS; s++) begin
+      $display("%s: sequencer %0d ran %0d groups, highest slot %0d", when, s, scoreboard.usage_groups[s], scoreboard.usage_top_slot[s]);
+      if (scoreboard.usage_top_slot[s] < top_slot[s])
+        scoreboard.error($sformatf("%s: sequencer %0d used slots up to %0d only, expected up to %0d",
+                                   when, s, scoreboard.usage_top_slot[s], top_slot[s]), "slot use");
+    end
+  endtask
+
   task automatic set_limit_all(int limit);
     for (int s = 0; s < SEQUENCERS; s++)
-      ring_write(SEQUENCER_HOP[s], RING_GROUP_LIMIT, 8'(limit));
+      for (int k = 3; k >= 0; k--)
+        ring_write(SEQUENCER_HOP[s], RING_GROUP_LIMIT, 8'(limit + k));
     ring_settle();
     scoreboard.limit_cycle = cycle;
     foreach (scoreboard.slot_limit[s])
@@ -849,12 +861,12 @@ module fsc_cluster_tb;
     wait_done(40000);
   endtask
 
-  task automatic run_throughput(int limit);
+  task automatic run_throughput(int limit, bit write_limit);
     program_t shader;
     int lowest;
     int dependent;
     start_run();
-    if (limit != GROUPS) begin
+    if (write_limit) begin
       set_limit_all(limit);
       lane_slot_ceiling = limit;
       for (int s = 0; s < SEQUENCERS; s++)
@@ -867,6 +879,7 @@ module fsc_cluster_tb;
     queue_program(10'd512, shader);
     measure(10'd0, 2500, 3000, lowest);
     $display("FIGURE issue_permille %0d", lowest);
+    check_usage('{limit - 1, limit - 1, limit - 1, limit - 1}, "throughput");
     wait_done(20000);
     measure(10'd512, 2500, 2000, dependent);
     $display("dependent loop: lowest issue rate %0d permille (for information)", dependent);
@@ -914,11 +927,12 @@ module fsc_cluster_tb;
 
   task automatic run_reset_core();
     logic [PC_BITS-1:0] pcs[$];
+    program_t shader;
     start_run();
 
     // Settings that must survive the core reset, with idle slots and banks allowed to stop
     for (int s = 0; s < SEQUENCERS; s++) begin
-      ring_write(SEQUENCER_HOP[s], RING_GROUP_LIMIT, 8'(15 - s));
+      ring_write(SEQUENCER_HOP[s], RING_GROUP_LIMIT, 8'(GROUPS - 1 - s));
       ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_LOW, 8'h5A ^ 8'(s));
       ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_HIGH, 8'hC3);
       ring_write(SEQUENCER_HOP[s], RING_BANK_GATE, 8'(4'h5 + s));
@@ -926,21 +940,27 @@ module fsc_cluster_tb;
     ring_settle();
     scoreboard.limit_cycle = cycle;
     for (int s = 0; s < SEQUENCERS; s++)
-      scoreboard.slot_limit[s] = 15 - s;
+      scoreboard.slot_limit[s] = GROUPS - 1 - s;
     ring_read_all();
     ring_wait(4000);
 
-    load_random_programs(8, 40, 30, 1, pcs);
+    load_random_programs(6, 40, 30, 1, pcs);
+    long_lived_program(16, shader);
+    queue_program(10'd640, shader);
+    pcs.push_back(10'd640);
+    pcs.push_back(10'd640);
     feed_random(pcs, 16, 5);
     clocks(40);
 
     // Three resets in mid-traffic within one texture return time, so that
     // texels of three older generations come back after the last of them
-    reset_core(20, pcs[0]);
+    reset_core(20, pcs[0], 1);
     feed_random(pcs, 3, 5);
-    reset_core(10, pcs[1]);
+    reset_core(10, pcs[1], 0);
     feed_random(pcs, 3, 5);
-    reset_core(10, pcs[2]);
+    reset_core(10, pcs[2], 0);
+    for (int b = 0; b < 8; b++)
+      queue_batch(10'd640, 8);
     feed_random(pcs, 24, 7);
     wait_done(30000);
     if (stale_work() != 0)
@@ -961,9 +981,10 @@ module fsc_cluster_tb;
 
   task automatic run_reset_ring();
     logic [PC_BITS-1:0] pcs[$];
+    program_t shader;
     start_run();
     for (int s = 0; s < SEQUENCERS; s++) begin
-      ring_write(SEQUENCER_HOP[s], RING_GROUP_LIMIT, 8'd13);
+      ring_write(SEQUENCER_HOP[s], RING_GROUP_LIMIT, 8'(GROUPS - 3));
       ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_LOW, 8'h0F);
       ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_HIGH, 8'h00);
       ring_write(SEQUENCER_HOP[s], RING_BANK_GATE, 8'h03);
@@ -972,16 +993,18 @@ module fsc_cluster_tb;
     ring_settle();
     scoreboard.limit_cycle = cycle;
     foreach (scoreboard.slot_limit[s])
-      scoreboard.slot_limit[s] = 13;
+      scoreboard.slot_limit[s] = GROUPS - 3;
     scoreboard.enable_cycle = cycle;
     scoreboard.sequencer_enable = 4'b1110;
     ring_read_all();
     ring_wait(4000);
 
     // A core reset first, so the generation that the ring reset must keep is not 0
-    load_random_programs(8, 40, 30, 1, pcs);
+    load_random_programs(6, 40, 30, 1, pcs);
+    long_lived_program(16, shader);
+    queue_program(10'd640, shader);
     feed_random(pcs, 8, 5);
-    reset_core(20, pcs[0]);
+    reset_core(20, pcs[0], 0);
     fork
       feed_random(pcs, 70, 7);
       begin
@@ -1009,10 +1032,26 @@ module fsc_cluster_tb;
         ring_wait(4000);
       end
     join
+
+    // Defaults in force on the clk side: every sequencer, and every slot but
+    // those of sequencer 2 above its new limit, fill with long groups
+    wait_done(30000);
+    scoreboard.start_usage(cycle);
+    for (int q = 0; q < 2 * SEQUENCERS * GROUPS; q++)
+      queue_quad(10'd640, q % 8 == 7, quad_data_for(quad_serial));
+    wait_intake(4000);
+    clocks(200);
+    check_usage('{GROUPS - 1, GROUPS - 1, 7, GROUPS - 1}, "after the ring reset");
     wait_done(30000);
     ring_read_all();
     ring_wait(4000);
   endtask
+
+  function automatic void toggle_permits(int sequencer, int step);
+    ring_write(SEQUENCER_HOP[sequencer], RING_SLOT_GATE_LOW, (step % 2 == 0) ? 8'h00 : 8'hA5);
+    ring_write(SEQUENCER_HOP[sequencer], RING_SLOT_GATE_HIGH, (step % 2 == 0) ? 8'hF0 : 8'h00);
+    ring_write(SEQUENCER_HOP[sequencer], RING_BANK_GATE, 8'(step * 5 % 16));
+  endfunction
 
   task automatic run_ring();
     program_t shader;
@@ -1041,7 +1080,10 @@ module fsc_cluster_tb;
     ring_read_all();
     ring_wait(4000);
 
-    // Limit lowered by four with every slot busy, gate permissions toggled meanwhile
+    // Limit lowered by four with every slot busy, gate permissions toggled
+    // meanwhile. Sequencer 3's node gets no other write until its old groups
+    // have gone, because any write sends all of a node's registers across
+    // again and would hide a lost limit.
     throughput_program(3, 0, shader);
     queue_program(10'd0, shader);
     feed_until(10'd0, 8, cycle + 600);
@@ -1052,11 +1094,8 @@ module fsc_cluster_tb;
         foreach (scoreboard.open[i])
           old_groups.push_back(scoreboard.open[i].id);
         for (int t = 0; t < 4; t++) begin
-          for (int s = 0; s < SEQUENCERS; s++) begin
-            ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_LOW, (t % 2 == 0) ? 8'h00 : 8'hA5);
-            ring_write(SEQUENCER_HOP[s], RING_SLOT_GATE_HIGH, (t % 2 == 0) ? 8'hF0 : 8'h00);
-            ring_write(SEQUENCER_HOP[s], RING_BANK_GATE, 8'(t * 5 % 16));
-          end
+          for (int s = 0; s < SEQUENCERS - 1; s++)
+            toggle_permits(s, t);
           ring_settle();
           clocks(150);
         end
@@ -1073,6 +1112,11 @@ module fsc_cluster_tb;
         end
         clocks(4);
         lane_slot_ceiling = GROUPS - 4;
+        for (int t = 0; t < 2; t++) begin
+          toggle_permits(3, t);
+          ring_settle();
+          clocks(150);
+        end
       end
     join
 
@@ -1086,11 +1130,16 @@ module fsc_cluster_tb;
     ring_write(TOP_HOP, RING_SEQUENCER_ENABLE, 8'h0F);
     ring_settle();
 
-    // Limit 0 on sequencer 1 stops its launches
+    // Limit 0 on sequencer 1 stops its launches. Its enable bit is cleared
+    // while the limit changes, so that no launch already chosen for it waits
+    // at the intake, and set again once the limit has settled.
+    ring_write(TOP_HOP, RING_SEQUENCER_ENABLE, 8'h0D);
     ring_write(SEQUENCER_HOP[1], RING_GROUP_LIMIT, 8'd0);
     ring_settle();
     scoreboard.limit_cycle = cycle;
     scoreboard.slot_limit[1] = 0;
+    ring_write(TOP_HOP, RING_SEQUENCER_ENABLE, 8'h0F);
+    ring_settle();
     feed_until(10'd0, 8, cycle + 800);
     scoreboard.slot_limit[1] = GROUPS - 4;
     ring_write(SEQUENCER_HOP[1], RING_GROUP_LIMIT, 8'(GROUPS - 4));
@@ -1160,8 +1209,8 @@ module fsc_cluster_tb;
       "smoke": run_smoke();
       "random": run_random();
       "conflicts": run_conflicts();
-      "throughput": run_throughput(GROUPS);
-      "throughput12": run_throughput(12);
+      "throughput": run_throughput(GROUPS, 0);
+      "throughput12": run_throughput(12, 1);
       "virus": run_virus();
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();

@@ -61,6 +61,12 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
+# Repair buffers on the top's long nets are dropped over the partitions, and
+# the texture port's cells reach into the 2 um margin east of them, where no
+# row is (cluster-place-2). The detailed placer may move them up to 200 um
+# to the nearest row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement 200
+
 # Scan: chain 0 holds the ring_clk flops, chains 1 to 15 the clk flops. The
 # partitions' chains pass through the top as wires.
 export SCAN_CLOCK_CHAINS = ring_clk 1 clk 15

@@ -14,7 +14,7 @@ Figures come from the runs named in the last column, on the commit that each rec
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty, 5% OCV | `fsc_seq` placed: WNS -4.1 ps, TNS -19.2 ps (within the 53 ps allowed at placement); `fsc_cluster`: not yet placed | seq-place-3, cluster-place-1 |
+| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty, 5% OCV | `fsc_seq` placed: WNS -4.1 ps, TNS -19.2 ps (within the 53 ps allowed at placement); `fsc_cluster` placed and legal but far from closed, -1,070 ps at the start of repair, mostly `scan_en` paths that the flow times at the functional period | seq-place-3, cluster-place-2 |
 | Hold at SS and FF | no negative slack, 8 ps uncertainty | not measured: no clock tree yet (-14.9 ps at the SRAM inputs with ideal clocks) | seq-place-3 |
 | SLVT share | at most 28% of cells | 11.9% of `fsc_seq` | seq-place-3 |
 | Issue rate | at least 750 per mille at 12 and at 16 groups | 812 (`+test=throughput`), 812 (`+test=throughput12`) | `signoff run signoff/fsc_cluster.toml --only bench`, commit 03a3a87 |
@@ -30,7 +30,7 @@ Figures come from the runs named in the last column, on the commit that each rec
 | Mutants | 85% of 30, 70% of 20 in control | `fsc_seq` passes; `fsc_cluster` 25 of 30 (83%), listed in `signoff/pending` | `signoff run --only mutants` at both levels, commit 8478095 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/fsc_cluster.toml --only coverage`, commit 03a3a87 |
 
-What is open: the top's placement and timing, clock trees, routing, power grid sizing and IR drop, hold at FF, GDS, and the full sign-off run of both levels. No level has been signed off.
+What is open: the top's placed timing (cluster-place-2 gives the causes), clock trees, routing, power grid sizing and IR drop, hold at FF, GDS, and the full sign-off run of both levels. No level has been signed off.
 
 ## Using it
 
