@@ -182,4 +182,4 @@ Throughput workload
 Floorplan, clocking and power
 -----------------------------
 
-The first cut follows the plan: a die of about 376 x 289 um (1.30:1), partitions of about 156 x 134 um in a 2x2 array at 54% utilization, a 60 um spine, a 12 um row channel and an 8 um strip of port-buffer rows along the south edge. The sizes are derived again from the first synthesis in the section below.
+The die is 432.27 x 332.64 um (1.30:1). The partitions, 167.13 x 155.25 um each and sized for 54% utilization from the first synthesis, form a 2x2 array around a 94 um spine, with a 12 um row channel between the rows and an 8 um strip of port-buffer rows along the south edge. The Floorplan document derives these sizes, the pin plan and the channel cuts. The clock insertion budget is 245 ps from the block pin to a partition pin and 350 ps inside a partition, and the static drop at virus power is shared as 2.0% for the top and 0.4% for a partition.
