@@ -24,6 +24,10 @@ coverage:
 ci:
 	bash scripts/ci.sh
 
+# Both levels to GDS, the sign-off command and the project's own scripts
+signoff:
+	SIGNOFF_CORES=$(SIGNOFF_CORES) bash scripts/signoff.sh
+
 # Four-state simulation after reset, and the case that it must fail
 xstate:
 	bash scripts/xstate.sh --out build/xstate

@@ -116,7 +116,7 @@ A scoreboard bit is cleared in the cycle its write enters the macro's input regi
 Write-back
 ~~~~~~~~~~
 
-Three sources write registers: lane results, texture returns and launches. A lane result or texture return whose generation is not the current one is accepted and dropped. A lane result enters its bank's write buffer at once. A texture return enters the return queue, four 64x64 register-file macros holding 64 entries of 256 bits, and leaves it for the bank's write buffer when that buffer has two free entries and no lane result arrives for the bank in that cycle. The texture wait flag of the group clears together with the scoreboard bit of the texel register. Launch writes enter banks 0 and 1 under the same rule as texture returns, checked when beat 0 is accepted.
+Three sources write registers: lane results, texture returns and launches. A lane result or texture return whose generation is not the current one is accepted and dropped. A lane result is registered where it enters the partition and enters its bank's write buffer in the next cycle. It reaches the partition pins late in the cycle, after the top's lane wires, and in the partition's first clock tree run (seq-cts-1) the paths from those pins through the generation check and the straight write into the bank registers missed setup by 99 ps after placement and by up to 340 ps after global routing. The register costs one cycle between a result and its scoreboard clear, and the bench's issue rate went from 812 to 805 per mille. A texture return enters the return queue, four 64x64 register-file macros holding 64 entries of 256 bits, and leaves it for the bank's write buffer when that buffer has two free entries and no lane result arrives for the bank in that cycle. The texture wait flag of the group clears together with the scoreboard bit of the texel register. Launch writes enter banks 0 and 1 under the same rule as texture returns, checked when beat 0 is accepted.
 
 Fetch
 ~~~~~

@@ -232,19 +232,16 @@ for {set round 1} {$round <= 3} {incr round} {
 # A tap buffer at the macro pin keeps the pin's 25 fF off the tree, and it
 # hangs on the tree net whose arrival there comes closest to that time. A
 # clock gate's own output is too weak for the wire to a distant macro, so
-# only buffered nets serve there. That leaves the banks later than their
-# registers: moving a bank's gate up the tree would cost its enable path
-# as much as the macro gains, and that path already fails.
+# only buffered nets serve there.
 # Candidates are the macro's own clock net before the tree and every net
 # the tree builder hung below it through buffers. The estimate of the tap
 # and its wire is corrected by what the timer then finds.
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set lead 60.0
-set taps {}
-foreach {pin registers} [macro_clock_pins] {
-  if {![dict exists $::macro_clock_nets [get_full_name $pin]]} {
-    continue
-  }
+
+# Tree nets that could feed a macro's tap, each with the estimated arrival at
+# the macro pin through the tap
+proc tap_candidates {pin} {
   set term [sta::sta_to_db_pin $pin]
   lassign [$term getAvgXY] found pin_x pin_y
   set candidates {}
@@ -265,6 +262,62 @@ foreach {pin registers} [macro_clock_pins] {
       }
     }
   }
+  return $candidates
+}
+
+# A bank's clock gate drives its macro and the macro's address registers,
+# and is balanced with them to the mean of all registers, while the bank's
+# 256 data registers have a gate of their own. Every tap below that gate
+# then clocks the macro after its data registers (seq-cts-1: 13 to 40 ps
+# after them at global routing). Such a gate moves up the tree by what the
+# earliest tap lacks, so that the macro can be clocked ahead of its data
+# registers. Its enable then has that much less of the cycle, which the
+# lane result registers at the partition's edge leave it.
+set gates_moved 0
+foreach {pin registers} [macro_clock_pins] {
+  if {![dict exists $::macro_clock_nets [get_full_name $pin]]} {
+    continue
+  }
+  set gate_output [driver_of [sta::find_net [[dict get $::macro_clock_nets [get_full_name $pin]] getName]]]
+  if {$gate_output eq "" || ![string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $gate_output]] name]]} {
+    continue
+  }
+  set wanted [expr {[mean_arrival $registers] - $lead}]
+  set earliest ""
+  foreach candidate [tap_candidates $pin] {
+    set estimate [lindex $candidate 1]
+    if {$earliest eq "" || $estimate < $earliest} {
+      set earliest $estimate
+    }
+  }
+  if {$earliest eq "" || $earliest - $wanted < $tolerance} {
+    continue
+  }
+  set gate [get_cells -of_objects $gate_output]
+  set gate_clock [get_pins -of_objects $gate -filter "direction == input && is_clock"]
+  set ancestor [earlier_net [get_nets -of_objects $gate_clock] [expr {$earliest - $wanted}]]
+  if {$ancestor ne ""} {
+    set term [sta::sta_to_db_pin $gate_clock]
+    $term disconnect
+    $term connect [sta::sta_to_db_net $ancestor]
+    incr gates_moved
+    utl::info FLW 704 [format "clock gate %s moved up the tree for %s, whose earliest tap was %.1f ps late" \
+      [get_full_name $gate] [get_full_name $pin] [expr {$earliest - $wanted}]]
+  }
+}
+if {$gates_moved} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set taps {}
+foreach {pin registers} [macro_clock_pins] {
+  if {![dict exists $::macro_clock_nets [get_full_name $pin]]} {
+    continue
+  }
+  set term [sta::sta_to_db_pin $pin]
+  lassign [$term getAvgXY] found pin_x pin_y
+  set candidates [tap_candidates $pin]
   set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_[incr ::clock_buffers_added]"]
   set tap_net [odb::dbNet_create $block "[$tap getName]_net"]
   $tap_net setSigType CLOCK

@@ -1,5 +1,8 @@
 // Write-back: lane results, texture returns and launch writes into per-bank write buffers
 //
+// A lane result is registered where it enters the partition. It reaches the partition pins
+// late in the cycle, after the top's lane wires, so the generation check, the entry rules
+// and the straight write to an idle bank start from these registers in the next cycle.
 // Each bank has a four-entry circular buffer. Every write that arrives enters at the write
 // pointer, a lane result first, and the head is written to the bank whenever the bank is
 // not read, or before the read once the buffer holds three. A write that arrives at an
@@ -54,6 +57,10 @@ module fsc_writeback
   localparam int ENTRY = 1 + BANK_ROW_BITS + WORD;
 
   logic                         lane_current;
+  logic                         lane_valid_q;
+  logic [WORD-1:0]              lane_data_q;
+  logic [GROUP_BITS-1:0]        lane_group_q;
+  logic [REGISTER_BITS-1:0]     lane_register_q;
   logic [ENTRY-1:0]             lane_entry;
   logic [BANKS-1:0]             lane_hit;
   logic [BANKS-1:0]             launch_hit;
@@ -62,13 +69,28 @@ module fsc_writeback
 
   assign lane_result_ready = reset_n;
 
-  // A result of an older generation is dropped here
-  assign lane_current = reset_n && lane_result_valid && lane_result_generation == generation;
-  assign lane_entry = {1'b0, lane_result_group, lane_result_register[REGISTER_BITS-1:2], lane_result_data};
+  // Lane result registers. A result of an older generation is dropped here, and so is one
+  // that meets the first cycle of a core reset.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_valid_q <= 1'b0;
+    end else begin
+      lane_valid_q <= lane_result_valid && lane_result_generation == generation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_data_q <= lane_result_data;
+    lane_group_q <= lane_result_group;
+    lane_register_q <= lane_result_register;
+  end
+
+  assign lane_current = reset_n && lane_valid_q;
+  assign lane_entry = {1'b0, lane_group_q, lane_register_q[REGISTER_BITS-1:2], lane_data_q};
 
   // Entry rules
   for (genvar b = 0; b < BANKS; b++) begin : g_hit
-    assign lane_hit[b] = lane_current && lane_result_register[1:0] == 2'(b);
+    assign lane_hit[b] = lane_current && lane_register_q[1:0] == 2'(b);
     assign return_hit[b] = return_valid
                         && return_register[1:0] == 2'(b)
                         && count[b] <= 3'd2

@@ -35,7 +35,7 @@ flow_lane() {
   check early_fsc_seq signoff run signoff/fsc_seq.toml --early build/fsc_seq/results/3_3_place_gp.odb --out build/signoff/fsc_seq.early -j 8
   check abstract_fsc_seq make abstract-seq FLOW_CORES=8
   check synth_fsc_cluster make synth-cluster FLOW_CORES=8
-  check early_fsc_cluster signoff run signoff/fsc_cluster.toml --early build/fsc_cluster/results/1_synth.v --out build/signoff/fsc_cluster.early -j 8
+  check early_fsc_cluster signoff run signoff/fsc_cluster.toml --early build/fsc_cluster/results/1_synth.v -D partition_views=build/fsc_seq/views --out build/signoff/fsc_cluster.early -j 8
 }
 
 function_lane &

@@ -2,6 +2,9 @@ include = "signoff/fsc_cluster.limits.toml"
 design = "designs/fsc_cluster.json"
 patience = 6
 
+[vars]
+partition_views = "build/fsc_seq/views_final"
+
 [files]
 synth = "build/fsc_cluster/results/1_synth.v"
 odb = "build/fsc_cluster/results/6_final.odb"
@@ -40,8 +43,10 @@ model = ["rtl/sram/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/sram/fakeregfile_64x64.sv"]
 
+# The routed partition's views. Early runs in CI, before anything is routed,
+# give the placed partition's views instead (-D partition_views=build/fsc_seq/views).
 [[macro]]
 name = "fsc_seq"
-lef = "build/fsc_seq/views/fsc_seq.lef"
+lef = "$partition_views/fsc_seq.lef"
 gds = "build/fsc_seq/results/6_final.gds"
-lib = { slow = "build/fsc_seq/views/fsc_seq_slow.lib", fast = "build/fsc_seq/views/fsc_seq_fast.lib", typical = "build/fsc_seq/views/fsc_seq_typical.lib" }
+lib = { slow = "$partition_views/fsc_seq_slow.lib", fast = "$partition_views/fsc_seq_fast.lib", typical = "$partition_views/fsc_seq_typical.lib" }

@@ -60,6 +60,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_A
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 # Global route
+export PRE_GLOBAL_ROUTE_TCL = flow/route_hooks/routing_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_hooks/global_route.tcl
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = flow/route_hooks/detailed_route.tcl
