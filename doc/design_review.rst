@@ -84,7 +84,7 @@ Architecture findings
      - Macro inputs need 58 ps of hold at FF against 36 to 45 ps of clock to output, which costs 3,200 to 8,100 delay cells per partition after the outline is frozen.
      - medium
      - The macros are clocked about 60 ps ahead of their input registers, ``wmask_in`` is tied high, and the remaining hold cells are counted in the cell budget.
-     - partition clock tree and hold repair report, cell count
+     - partition clock tree and hold repair report, cell count (runs seq-cts-1 and seq-cts-2: with each bank's gate moved up the tree the banks are clocked 9 to 47 ps ahead, and 402 of the last hold buffers drive data inputs; most of the 9,072 serve the scan chains)
    * - R15
      - The top's link registers and a partition's port registers share only the clock trunk, so OCV on 285 ps of separate clock path leaves 5 to 15 ps of hold margin at FF.
      - medium

@@ -139,3 +139,8 @@ scan-shift-fault: $(POWER_MODELS) $(POWER_DIR)/fsc_seq/netlist.v $(POWER_DIR)/fs
 	  SCAN_CASE=tests/cases/scan_skipped_flop.tcl SCAN_RUN=scan_fault scripts/scan_shift.sh
 	grep -q '^SCAN 3 length=[0-9]* FAIL' $(POWER_DIR)/fsc_seq/scan_fault.log
 	test $$(grep -c '^SCAN [0-9]* length=[0-9]* PASS' $(POWER_DIR)/fsc_seq/scan_fault.log) -eq 23
+
+# Sign-off's bump feed points, from the top's grid as the IR run found it
+.PHONY: power-sources
+power-sources: $(POWER_DIR)/fsc_cluster/ir.txt
+	cp $(POWER_DIR)/fsc_cluster/power_sources.toml signoff/fsc_cluster.sources.toml

@@ -1,6 +1,6 @@
 # Clock tree, routing and finishing of fsc_seq, included by flow/flow.mk
 
-ROUTE_CORES = 6
+ROUTE_CORES = 8
 
 # $(call route_settings,FROM,TO): the lines of the partition's configuration
 # from one heading of its clock tree part up to the next

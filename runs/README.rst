@@ -88,7 +88,7 @@ One row for each run that decided something, failed ones too. Figures are at the
      -  
    * - cluster-place-3
      - fsc_cluster
-     - this record's commit
+     - 3609727
      - placement, early sign-off
      - -29.6
      - -104
@@ -98,7 +98,7 @@ One row for each run that decided something, failed ones too. Figures are at the
      - 5,187
    * - seq-cts-1
      - fsc_seq
-     - this record's commit
+     - 28b4dc1
      - clock tree and repair
      - -98.8
      - -132,300
@@ -116,5 +116,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      - 123,946 (CUGR)
      -  
      -  
+   * - seq-cts-2
+     - fsc_seq
+     - 50f1a76
+     - placement (seq-place-4, no setup violation), clock tree and repair
+     - 14.6
+     - 0
+     - -4.3 (FF -6.1)
+     -  
+     -  
+     - 7,850
 
 Each run has its record beside this file, under the run's name.

@@ -248,6 +248,8 @@ if {$level eq "fsc_cluster"} {
 
   # The same bumps as sign-off's power sources
   set stream [open $reports/power_sources.toml w]
+  puts $stream "# Bump feed points of the top's grid for sign-off, written by scripts/ir_drop.tcl"
+  puts $stream "# (make ir-drop-cluster) and copied to signoff/fsc_cluster.sources.toml. Not edited by hand."
   puts $stream "\[power\]"
   foreach name {VDD VSS} {
     puts $stream "sources.$name = \[\n  [join $points($name) ",\n  "]\n\]"

@@ -6,6 +6,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${SIGNOFF_CORES:-8}
+
+# SIGNOFF_RECORD=1 renews runs/signoff.csv, after a change that moves the figures
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 out=build/signoff-run
 mkdir -p "$out"
 rm -f "$out"/*.result
@@ -27,8 +31,8 @@ step layout_fsc_seq make final-seq views-seq-final
 step layout_fsc_cluster make final-cluster
 
 # Sign-off command, partition first, since the top's levels check reads its run
-step signoff_fsc_seq signoff run signoff/fsc_seq.toml --out build/signoff/fsc_seq -j "$cores"
-step signoff_fsc_cluster signoff run signoff/fsc_cluster.toml --out build/signoff/fsc_cluster -j "$cores"
+step signoff_fsc_seq signoff run signoff/fsc_seq.toml --out build/signoff/fsc_seq -j "$cores" "${record[@]}"
+step signoff_fsc_cluster signoff run signoff/fsc_cluster.toml --out build/signoff/fsc_cluster -j "$cores" "${record[@]}"
 
 # Project scripts
 step scan_shift make scan-shift

@@ -1,4 +1,4 @@
-include = "signoff/fsc_cluster.limits.toml"
+include = ["signoff/fsc_cluster.limits.toml", "signoff/fsc_cluster.sources.toml"]
 design = "designs/fsc_cluster.json"
 patience = 6
 

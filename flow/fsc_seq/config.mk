@@ -59,8 +59,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
-# Global route
+# Global route. On seq-cts-2 the router's overflow iterations swung between
+# 6 and 31 gcells after the tenth, each a single track over at the return
+# queue's address pins. The detailed router takes that little, so global
+# routing goes on with it after 15 iterations.
 export PRE_GLOBAL_ROUTE_TCL = flow/route_hooks/routing_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = flow/route_hooks/global_route.tcl
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = flow/route_hooks/detailed_route.tcl
