@@ -21,7 +21,7 @@ build/fsc_seq/results/4_cts.odb: build/fsc_seq/stamps/cts
 
 # Global route
 build/fsc_seq/stamps/global_route: build/fsc_seq/results/4_cts.odb flow-force
-	$(call stamp,$@,build/fsc_seq/stamps/cts flow/route_hooks/routing_layers.tcl flow/route_hooks/global_route.tcl flow/route_hooks/clock_report.tcl,$(call route_settings,Global route,Detailed route))
+	$(call stamp,$@,build/fsc_seq/stamps/cts flow/route_hooks/routing_layers.tcl flow/route_hooks/global_route_repair.tcl flow/route_hooks/global_route.tcl flow/route_hooks/clock_report.tcl,$(call route_settings,Global route,Detailed route))
 
 build/fsc_seq/results/5_1_grt.odb: build/fsc_seq/stamps/global_route
 	$(call route_orfs,do-5_1_grt)
@@ -61,3 +61,17 @@ global-route-seq: build/fsc_seq/results/5_1_grt.odb
 route-seq: build/fsc_seq/results/5_route.odb
 final-seq: $(SEQ_FINAL)
 views-seq-final: $(SEQ_FINAL_VIEWS)
+
+# Views of the globally routed partition, on which the top's clock tree and
+# routing can start while the partition is in detailed routing. The top's
+# sign-off reads the final views.
+SEQ_GRT_VIEWS = build/fsc_seq/views_grt/fsc_seq.lef $(foreach corner,slow fast typical,build/fsc_seq/views_grt/fsc_seq_$(corner).lib)
+
+$(SEQ_GRT_VIEWS) &: build/fsc_seq/results/5_1_grt.odb flow/route_hooks/views.tcl constraints/fsc_seq.model.sdc
+	mkdir -p build/fsc_seq/views_grt
+	$(foreach corner,slow fast typical,VIEWS_CORNER=$(corner) VIEWS_ODB=build/fsc_seq/results/5_1_grt.odb \
+	  VIEWS_SPEF= VIEWS_SDC=constraints/fsc_seq.model.sdc VIEWS_DIR=build/fsc_seq/views_grt \
+	  $(call orfs,fsc_seq,NUM_CORES=2 run RUN_SCRIPT=flow/route_hooks/views.tcl RUN_LOG_NAME_STEM=5_views_$(corner)) &&) true
+
+.PHONY: views-seq-grt
+views-seq-grt: $(SEQ_GRT_VIEWS)

@@ -65,7 +65,8 @@ export HOLD_SLACK_MARGIN = 5
 # routing goes on with it after 15 iterations.
 export PRE_GLOBAL_ROUTE_TCL = flow/route_hooks/routing_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-export POST_GLOBAL_ROUTE_TCL = flow/route_hooks/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/route_hooks/global_route_repair.tcl
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = flow/route_hooks/detailed_route.tcl
 # Final

@@ -8,8 +8,15 @@ foreach lib $::env([string toupper $::env(VIEWS_CORNER)]_LIB_FILES) {
 }
 
 # The parasitics come first, so that the port budgets find the mean clock
-# arrival of the routed tree
-read_spef $::env(VIEWS_SPEF)
+# arrival of the routed tree. Views of the globally routed partition, which
+# let the top start before detailed routing ends, take the wires from the
+# global router's guides instead.
+if {$::env(VIEWS_SPEF) ne ""} {
+  read_spef $::env(VIEWS_SPEF)
+} else {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -global_routing
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
