@@ -6,7 +6,7 @@ The top-level testbench (``tb/``) drives the cluster from its ports and checks e
 Mutants and coverage
 --------------------
 
-The figures below come from ``signoff run --only lock,design,bench,mutants,coverage`` on the commit that adds this document.
+The figures below come from ``make mutants coverage`` (``signoff run --only lock,design,bench,mutants`` at both levels, then ``coverage`` at the top) on commit 50f1a76, which registers the lane results at the partition's edge.
 
 =================== ====================== ==================== ================
 Level               Mutants caught         Control mutants      Coverage
@@ -23,7 +23,7 @@ The survivors that remain change nothing at a port:
 * An idle slot's clock stopped although the ring permits it (the ``!slot_permit`` term stuck at 0, or the core copy of a permit bit stuck at 1). Every slot register is loaded again at launch, and the ring reads back the ring-clock register, not the copy.
 * A clock gate's scan test enable stuck at 0 matters only with ``scan_en`` high, which functional mode forbids. The scan shift simulation of the netlist is where it shows.
 * The return queue's bypass turned off delays texels by two cycles. The specification sets no return latency, so no test may require it.
-* In the partition, the reset term of a write-buffer entry's gate (those flops have no reset value and are loaded before use), and the lane operand fields that load every cycle while ``lane_operand_valid`` is low, where the specification leaves them free.
+* In the partition, the reset term of a write-buffer entry's gate (those flops have no reset value and are loaded before use), and the lane operand fields that load every cycle while ``lane_operand_valid`` is low, where the specification leaves them free. One such survivor has ``l_generation`` loaded in every cycle rather than with the last operand. The generation changes only in the first cycle of a core reset, which also clears ``l_valid``, so the field differs only while ``lane_operand_valid`` is low.
 
 Two of the new checks reach their cases by chance rather than by construction. The paired-write phases and the grouped texture returns hit their target in nearly every slot, but a few slots per sequencer can go without a pair.
 

@@ -140,7 +140,18 @@ build/%/reports/placed.png: build/%/results/3_place.odb flow/save_image.tcl flow
 	magick $(@:.png=_full.png) -resize $(if $(filter fsc_seq,$*),100%,50%) -colors 8 -depth 4 $@
 	rm -f $(@:.png=_full.png)
 
+# The same of the routed levels
+.PHONY: routed-images
+routed-images: build/fsc_seq/reports/routed.png build/fsc_cluster/reports/routed.png
+
+build/%/reports/routed.png: build/%/results/6_final.odb flow/save_image.tcl flow/save_image_view.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_PNG=$(@:.png=_full.png) IMAGE_RESOLUTION=$(if $(filter fsc_seq,$*),0.25,0.2) \
+	  openroad -no_init -exit flow/save_image.tcl
+	magick $(@:.png=_full.png) -resize $(if $(filter fsc_seq,$*),100%,50%) -colors 8 -depth 4 $@
+	rm -f $(@:.png=_full.png)
+
 # Clock tree, routing and the project's own measures
 -include flow/route.mk
+-include flow/cluster_route.mk
 -include flow/measure.mk
 -include flow/power.mk
