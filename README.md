@@ -6,32 +6,43 @@ ODAWARA-SEQ is the fragment shader sequencer cluster of a discrete GPU: four mul
 
 The partition `fsc_seq` after placement (run seq-place-3): the four register banks in the north, the return queue column beside them, and the logic of the bank column and the spine side in grey.
 
-The design is **not signed off**. This checkout holds the RTL, the testbench, the constraints and the flow through placement of both levels. The table below marks each target that is not yet met or not yet measured, and `signoff/pending` lists the sign-off checks that fail today.
+The design is **not signed off**. This checkout holds the RTL, the testbench, the constraints and the flow of both levels. The partition has been taken through its clock tree and routing (runs seq-cts-2 and seq-route-1), and the top through placement (cluster-place-3) and a trial of its clock tree and global route (cluster-route-0). The table below marks each target that is not yet met or not yet measured, and `signoff/pending` lists the sign-off checks that fail today.
+
+## RTL freeze
+
+The RTL is frozen at commit 50f1a76, which registers the lane results at the partition's edge. The outline of this run comes from the partition's 54% utilization (cells, taps and macros over the core, from the first synthesis), as derived in `doc/floorplan.rst` and summarized in `doc/spec.rst`:
+
+| Level | Width | Height | Area |
+|---|---|---|---|
+| die, `fsc_cluster` | 438.318 um | 332.64 um | 145,802 um2 |
+| partition, `fsc_seq` | 167.13 um | 155.25 um | 25,947 um2 |
+
+A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit that each record gives. Nothing has been routed yet, so every timing figure is from placement with ideal clocks.
+Figures come from the runs named in the last column, on the commit that each record gives.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty, 5% OCV | placed, within the 53 ps allowed at placement: `fsc_seq` WNS -4.1 ps, TNS -19.2 ps; `fsc_cluster` WNS -29.6 ps, TNS -104 ps (the north partitions' lane result links) | seq-place-3, cluster-place-3 |
-| Hold at SS and FF | no negative slack, 8 ps uncertainty | not measured: no clock tree yet (-14.9 ps at the SRAM inputs with ideal clocks) | seq-place-3 |
+| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty, 5% OCV | `fsc_seq` met after its clock tree (+14.6 ps), -75.2 ps WNS and -0.78 ns TNS after global routing; `fsc_cluster` placed at -29.6 ps WNS with ideal clocks | seq-cts-2, seq-route-1, cluster-place-3 |
+| Hold at SS and FF | no negative slack, 8 ps uncertainty | missed: `fsc_seq` -45.0 ps (SS) and -49.0 ps (FF) after global routing, on scan inputs | seq-route-1 |
 | SLVT share | at most 28% of cells | 11.9% of `fsc_seq` | seq-place-3 |
-| Issue rate | at least 750 per mille at 12 and at 16 groups | 812 (`+test=throughput`), 812 (`+test=throughput12`) | `signoff run signoff/fsc_cluster.toml --only bench`, commit 03a3a87 |
+| Issue rate | at least 750 per mille at 12 and at 16 groups | 805 (`+test=throughput`, `+test=throughput12`) | `make bench`, commit 50f1a76 |
 | Groups in flight | 12 to 16 | `GROUPS` = 12, nearest the cell estimate | seq-synth-1 |
-| Cells | about 24,000 a partition and 14,500 in the top | 46,810 (`fsc_seq` synthesis), 48,760 placed; 21,571 in the top after synthesis, 38,028 placed with taps | seq-synth-1, seq-place-3, cluster-place-3 |
+| Cells | about 24,000 a partition and 14,500 in the top | `fsc_seq` 50,422 after its clock tree and 62,259 with hold buffers; the top 38,028 placed with taps | seq-cts-2, seq-route-1, cluster-place-3 |
 | SRAM macros | 36 | 36 (16 + 16 + 4) | |
-| Outline | near 1.3:1, partitions at 54%, channels at most 12 um | 438.32 x 332.64 um (1.32:1), with an 8 um east strip for the texture port; partition 167.13 x 155.25 um at 54.6% placed; channels 12 um or less | seq-place-3, cluster-place-3, `doc/floorplan.rst` |
+| Outline | near 1.3:1, partitions at 54%, channels at most 12 um | 438.32 x 332.64 um (1.32:1), with an 8 um east strip for the texture port; partition 167.13 x 155.25 um at 55% placed, 59.1% routed; channels 12 um or less | seq-place-4, seq-route-1, cluster-place-3, `doc/floorplan.rst` |
 | Scan | chains of at most 500 flops, one clock each | `fsc_seq`: 24 chains of at most 395 flops; `fsc_cluster`: 16 chains of at most 482 flops; shift simulation of the placed netlists passes all 112 chains through the top and its partitions | seq-place-3, cluster-place-3, `make scan-shift` |
-| I/O delays | quad 430 ps, lanes and shade 480 ps, texture 530 ps, ring 2.0 ns | in the constraints; early sign-off passes on both placed levels | seq-place-3, cluster-place-3 |
-| Clock insertion and skew | at most 595 ps (350 in a partition), skew at most 100 ps | `fsc_seq` alone: 272 to 337 ps, skew 64.8 ps (slow); the top's tree is not built on the routed partition's views yet | seq-cts-1 |
-| Static IR drop | at most 3% per rail at 1.25 times virus power (0.5% partition, 2.5% top) | missed, estimate on the placed databases: `fsc_seq` VDD 3.23%, VSS 2.09%; `fsc_cluster` spine VDD 4.90%, VSS 5.12%; both levels 7.2 to 8.0%; listed in `signoff/pending` | `make ir-drop` on seq-place-3 and cluster-place-3 |
-| Routing layers | partitions to M6, top to M7, M8 and M9 power | set in the flow; nothing routed yet | |
-| Mutants | 85% of 30, 70% of 20 in control | `fsc_seq` 30 of 30, control 17 of 20; `fsc_cluster` 27 of 30, control 17 of 20; survivors in `doc/verification.rst` | `signoff run --only mutants` at both levels |
+| I/O delays | quad 430 ps, lanes and shade 480 ps, texture 530 ps, ring 2.0 ns | in the constraints; early sign-off passes on both placed levels | seq-place-4, cluster-place-3 |
+| Clock insertion and skew | at most 595 ps (350 in a partition), skew at most 100 ps | missed in `fsc_seq` alone: 255 to 407 ps, skew 152 ps at the slow corner with routed wires (235 to 353 ps, 118 ps at the tree stage); the top's tree is not built on the routed partition's views yet | seq-cts-2, seq-route-1 |
+| Static IR drop | at most 3% per rail at 1.25 times virus power (0.4% partition, 2.0% top in the locked limits) | missed, estimate on the placed databases: `fsc_seq` VDD 3.23%, VSS 2.09%; `fsc_cluster` spine VDD 4.90%, VSS 5.12%; both levels 7.2 to 8.0%; listed in `signoff/pending` | `make ir-drop` on seq-place-3 and cluster-place-3 |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power | `fsc_seq` routed on M2 to M6 with no global-route overflow | seq-route-1 |
+| Mutants | 85% of 30, 70% of 20 in control | `fsc_seq` 30 of 30, control 17 of 20; `fsc_cluster` 27 of 30, control 17 of 20; survivors in `doc/verification.rst` | `make mutants`, commit 50f1a76 |
 | No unknown control output after reset | four-state simulation | `make xstate` passes; `make xstate-fault` fails as it must | `scripts/xstate.sh` |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff run signoff/fsc_cluster.toml --only coverage`, commit 03a3a87 |
+| Coverage | 90% of lines and branches | 100% and 100%, in CI | `make coverage`, commit 50f1a76 |
 
-What is open: the partition's setup after its clock tree (-98.8 ps, seq-cts-1, with the register banks clocked after their input registers), routing of both levels, the top's routing congestion in the spine and the row channel (cluster-route-0), power grid sizing for the IR drop, GDS, and the full sign-off run of both levels. No level has been signed off, and the RTL is not frozen.
+What is open: the partition's hold after routing and its clock skew (the tree's leaf wires are estimated too short at the tree stage, and the scan chains cross gated branches), the top's routing congestion (cluster-route-0), its clock tree on the routed partition's views and its routing, power grid sizing for the IR drop, the top's GDS, and a full sign-off run of the top. No level has been signed off.
 
 ## Using it
 
@@ -41,7 +52,7 @@ The checks that every change must pass:
 bash .ci/run
 ```
 
-It runs the sign-off command's lock, design, bench and mutant checks at both levels, the partition's flow through global placement with its constraint and supply checks, the early sign-off of both levels, the floorplan and scan check, and the four-state reset check. `make bench`, `make mutants`, `make place-seq`, `make abstract-seq` and `make place-cluster` run the single steps. The project's own measures run outside CI: `make scan-shift` (every chain of the placed or final netlists, in Icarus), `make ir-drop` (static drop per rail and region at 1.25 times the virus power, from the bench's virus activity), and `make flat-timing` and `make clock-tree` across the hierarchy once both levels have a clock tree; each has a planted failing case (`make scan-shift-fault`, `make ir-drop-fault`). Results go to `build/`, which may be a link to a cache folder.
+It runs the sign-off command's lock, design, bench and mutant checks at both levels and coverage at the top, the partition's flow through global placement with its constraint and supply checks, the early sign-off of both levels, the floorplan and scan check, and the four-state reset check. `make bench`, `make mutants`, `make place-seq`, `make abstract-seq`, `make place-cluster`, `make cts-seq`, `make route-seq`, `make final-seq` and `make views-seq-final` run the single steps. `make signoff` takes both levels from a clean checkout to GDS, runs the sign-off command on each and then the project's own scripts, and prints every verdict; it takes hours. The project's own measures run outside CI: `make scan-shift` (every chain of the placed or final netlists, in Icarus), `make ir-drop` (static drop per rail and region at 1.25 times the virus power, from the bench's virus activity), and `make flat-timing` and `make clock-tree` across the hierarchy once both levels have a clock tree; each has a planted failing case (`make scan-shift-fault`, `make ir-drop-fault`). Results go to `build/`, which may be a link to a cache folder.
 
 Tools it needs, all as installed on the build machine: the `signoff` command (the project's sign-off, configured in `signoff/`), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 
