@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something, failed ones too. Figures are at the slow corner (SS, 0.63 V, 100 C). WNS and TNS are setup slack, hold is the worst hold slack (with ideal clocks before a clock tree), overflow is the global router's count of congested gcells (or of wire overflow where named), and area is the standard-cell area. No run has reached detailed routing, so there is no DRC count yet.
+One row for each run that decided something, failed ones too. Figures are at the slow corner (SS, 0.63 V, 100 C). WNS and TNS are setup slack, hold is the worst hold slack (with ideal clocks before a clock tree), overflow is the global router's count of congested gcells (or of wire overflow where named), and area is the standard-cell area. The DRC column is the detailed router's count of violations at its end.
 
 .. list-table::
    :header-rows: 1
@@ -126,5 +126,25 @@ One row for each run that decided something, failed ones too. Figures are at the
      -  
      -  
      - 7,850
+   * - seq-route-1
+     - fsc_seq
+     - 5d7e912
+     - global route and repair
+     - -75.2
+     - -778
+     - -45.0 (FF -49.0)
+     - 0
+     -  
+     - 8,078
+   * - cluster-route-1
+     - fsc_cluster
+     - trial outside the flow, placed partition views
+     - placement, clock tree, global route; detailed route stopped
+     -  
+     -  
+     -  
+     - 3,154 placed, 24,317 after the tree (CUGR)
+     -  
+     -  
 
 Each run has its record beside this file, under the run's name.

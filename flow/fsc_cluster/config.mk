@@ -58,7 +58,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # for over 1,000 iterations; a penalty about twelve times the stock one settles by 0.1.
 export GLOBAL_PLACEMENT_ARGS = -init_density_penalty 0.001
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_after.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
 # Repair buffers on the top's long nets are dropped over the partitions,
@@ -72,3 +72,39 @@ export SCAN_CLOCK_CHAINS = ring_clk 1 clk 15
 export SCAN_MAX_LENGTH = 500
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ASYNC_INPUTS = rst_n ring_rst_n
+
+# Clock tree. From here on the partition is the routed one: its views give
+# the clock pin the input of the partition's own root buffer, where the
+# placed views gave it the whole internal clock net (cluster-route-0).
+ifneq ($(filter do-4% do-5% do-6% do-gds,$(MAKECMDGOALS)),)
+PARTITION_VIEWS = build/fsc_seq/views_final
+endif
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_FLOW_SDC = constraints/fsc_cluster.flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# Global route. FastRoute put the north lane links on M3 and M5 over the
+# south partitions, where the abstract blocks every layer below M7, and
+# left 477,265 gcells of overflow (cluster-route-0); the 3-D router CUGR
+# assigns them to M7. Repair after global routing is left out, since
+# repair_design stopped on a net whose CUGR route missed one of its ten
+# pins (RSZ-0074, at a texture port flop).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/route_hooks/global_route.tcl
+
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL = flow/route_hooks/detailed_route.tcl
+
+# Final. The flow's own drop analysis stops on M8 and M9, which have no
+# resistance in the platform; the project's IR drop measure gives them one
+# and places the bumps, so it is left out here.
+export ADDITIONAL_GDS = build/fsc_seq/results/6_final.gds
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = flow/route_hooks/final_report.tcl

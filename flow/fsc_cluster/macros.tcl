@@ -52,11 +52,20 @@ set bank_width [expr {[$bank_master getWidth] / 1000.0}]
 set bank_height [expr {[$bank_master getHeight] / 1000.0}]
 set spine_west [expr {$edge_margin + $partition_width}]
 set spine_east $east_x
-set middle_y [expr {$south_strip + $partition_height + $row_channel / 2}]
-set left_x [expr {$spine_west + 2 * $halo}]
-set right_x [expr {$spine_east - 2 * $halo - $bank_width}]
-set upper_y [expr {$middle_y + $halo}]
-set lower_y [expr {$middle_y - $halo - $bank_height}]
+
+# The banks stand 20 um off the partitions, beside the row channel. In
+# front of them lie the south partitions' quad intake pins and the north
+# partitions' shaded result pins, whose link registers need about 5 um of
+# rows at the flow's density; against the partitions the banks had left
+# them none, and the placer stacked them over the banks. Across the row
+# channel's mouth a bank leaves only M6 free, and there the texture links
+# had too few tracks and detoured along the south strip (cluster-route-1).
+# The crossbar keeps 20 um between the pairs.
+set bank_offset 20.15
+set left_x [expr {$spine_west + $bank_offset}]
+set right_x [expr {$spine_east - $bank_offset - $bank_width}]
+set upper_y $north_y
+set lower_y [expr {$south_y + $partition_height - $bank_height}]
 foreach inst $banks x [list $left_x $right_x $left_x $right_x] y [list $upper_y $upper_y $lower_y $lower_y] \
   orientation {MY R0 MY R0} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

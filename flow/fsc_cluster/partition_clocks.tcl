@@ -38,10 +38,14 @@ foreach clock {clk ring_clk} {
     $term connect $tap_net
   }
 }
-detailed_placement
+
+# The branches' long-wire buffers can land over a partition, where no row
+# is, so they may move as far as in placement (DETAIL_PLACEMENT_ARGS, which
+# the flow withholds from this stage)
+detailed_placement -max_displacement 200
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+detailed_placement -max_displacement 200
 estimate_parasitics -placement
 foreach clock {clk ring_clk} {
   foreach partition {u_seq0 u_seq1 u_seq2 u_seq3} {

@@ -1,0 +1,54 @@
+# Clock tree, routing and finishing of fsc_cluster, included by flow/flow.mk
+
+CLUSTER_ROUTE_CORES = 6
+
+# $(call cluster_route_settings,FROM,TO): the lines of the top's
+# configuration from one heading of its clock tree part up to the next
+cluster_route_settings = sed -n '/^\# $(2)/q; /^\# $(1)/,$$p' flow/fsc_cluster/config.mk
+
+# The last part, to the end of the configuration
+cluster_final_settings = sed -n '/^\# Final/,$$p' flow/fsc_cluster/config.mk
+
+# $(call cluster_route_orfs,TARGETS): ORFS on the top at the pinned thread count
+cluster_route_orfs = $(call orfs,fsc_cluster,NUM_CORES=$(CLUSTER_ROUTE_CORES) $(1))
+
+# Clock tree, on the routed partition's views
+build/fsc_cluster/stamps/cts: build/fsc_cluster/results/3_place.odb $(SEQ_FINAL_VIEWS) flow-force
+	$(call stamp,$@,build/fsc_cluster/stamps/place $(SEQ_FINAL_VIEWS) flow/cts.tcl flow/route_hooks/cts_prepare.tcl \
+	  flow/route_hooks/clock_report.tcl flow/fsc_cluster/cts_prepare.tcl flow/fsc_cluster/clock_tree.tcl \
+	  flow/fsc_cluster/partition_clocks.tcl constraints/fsc_cluster.flow.sdc constraints/fsc_cluster.func.sdc,$(call cluster_route_settings,Clock tree,Global route))
+
+build/fsc_cluster/results/4_cts.odb: build/fsc_cluster/stamps/cts
+	$(call cluster_route_orfs,do-4_1_cts do-4_cts)
+
+# Global route
+build/fsc_cluster/stamps/global_route: build/fsc_cluster/results/4_cts.odb flow-force
+	$(call stamp,$@,build/fsc_cluster/stamps/cts flow/fsc_cluster/routing_layers.tcl flow/route_hooks/global_route.tcl \
+	  flow/route_hooks/clock_report.tcl,$(call cluster_route_settings,Global route,Detailed route))
+
+build/fsc_cluster/results/5_1_grt.odb: build/fsc_cluster/stamps/global_route
+	$(call cluster_route_orfs,do-5_1_grt)
+
+# Detailed route and fill
+build/fsc_cluster/stamps/detailed_route: build/fsc_cluster/results/5_1_grt.odb flow-force
+	$(call stamp,$@,build/fsc_cluster/stamps/global_route flow/route_hooks/detailed_route.tcl,$(call cluster_route_settings,Detailed route,Final))
+
+build/fsc_cluster/results/5_route.odb: build/fsc_cluster/stamps/detailed_route
+	$(call cluster_route_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, reports and GDS, with the routed partition's layout
+build/fsc_cluster/stamps/final: build/fsc_cluster/results/5_route.odb build/fsc_seq/results/6_final.gds flow-force
+	$(call stamp,$@,build/fsc_cluster/stamps/detailed_route build/fsc_seq/results/6_final.gds \
+	  flow/route_hooks/final_report.tcl flow/route_hooks/clock_report.tcl,$(cluster_final_settings))
+
+CLUSTER_FINAL = $(foreach kind,odb v spef gds,build/fsc_cluster/results/6_final.$(kind))
+
+$(CLUSTER_FINAL) &: build/fsc_cluster/stamps/final
+	$(call cluster_route_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call cluster_route_orfs,do-gds)
+
+.PHONY: cts-cluster global-route-cluster route-cluster final-cluster
+cts-cluster: build/fsc_cluster/results/4_cts.odb
+global-route-cluster: build/fsc_cluster/results/5_1_grt.odb
+route-cluster: build/fsc_cluster/results/5_route.odb
+final-cluster: $(CLUSTER_FINAL)

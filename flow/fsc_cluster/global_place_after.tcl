@@ -1,0 +1,3 @@
+# After global placement: the fences back, then the scan chains
+restore_fences
+source flow/scan_stitch.tcl
