@@ -100,7 +100,7 @@ Top outline and cuts
 
 The spine is sized by its busiest cut. Quad links run down from the distributor at the north end, shaded results to the output router at the south end, and the texture and fetch links to the router and crossbar in the middle. Just south of the row channel, within the instruction store, the links of all four partitions add up to 2,362 wires: the south partitions' quad (554), texture (1,076) and fetch (174) links and the north partitions' shaded links (556). The order of the pin groups on the partition edge does not change this figure, since every link must reach the middle. Over the instruction store only M5 and M7 are free, 36.5 tracks per um, so a 94 um spine puts the cut at 69%.
 
-The row channel carries the texture links from the router to the port registers in the east strip as two beats of 128 bits, about 286 wires, on 437 tracks of M4 and M6 in 12 um (65%). West of the spine it carries only the ring and the resets from the west pins, 23 wires, which enter within the channel's mouth. The scan ports sit over the spine, since every partition's scan pins face it and the west margin beside a partition has room for few wires. The north partitions' chains (16 to 63) leave by the north edge and the others by the south edge, so that no chain crosses the spine's busiest cut.
+The row channel carries the texture links from the router to the port registers in the east strip as two beats of 128 bits, about 286 wires, on 437 tracks of M4 and M6 in 12 um (65%). The channel is kept free of cells, apart from the links' repeaters beside the east column, and the instruction store's banks stand 20 um off the partitions beside the channel rather than across its mouth, so that the channel runs straight through the spine (run cluster-route-1). Cells placed in the channel took the tracks that these links need, and with the banks across its mouth many texture links left the spine by the south and east strips instead. West of the spine it carries only the ring and the resets from the west pins, 23 wires, which enter within the channel's mouth. The scan ports sit over the spine, since every partition's scan pins face it and the west margin beside a partition has room for few wires. The north partitions' chains (16 to 63) leave by the north edge and the others by the south edge, so that no chain crosses the spine's busiest cut.
 
 ============================ ======== ================== ======= ========== ======
 Group                        Edge     Stretch            Pins    Layers     Use

@@ -129,12 +129,12 @@ One row for each run that decided something, failed ones too. Figures are at the
    * - seq-route-1
      - fsc_seq
      - 5d7e912
-     - global route and repair
+     - global route and repair; detailed route stopped after 17 iterations
      - -75.2
      - -778
      - -45.0 (FF -49.0)
      - 0
-     -  
+     - 127 (router, not finished)
      - 8,078
    * - cluster-route-1
      - fsc_cluster

@@ -3,6 +3,10 @@ seq-route-1: partition global and detailed route
 
 ``make global-route-seq route-seq final-seq views-seq-final`` (8 threads) on the clock tree of seq-cts-2, commits debb544 and 5d7e912.
 
+.. image:: seq-route-1.png
+
+The partition after its clock tree and global route, its cells in grey: the four banks in the north, the return queue's column east of them, and the empty strips that the hold buffers and the tree left free in the south west.
+
 Global route
 ------------
 
@@ -33,3 +37,14 @@ The clock tree is the cause of what is left. With the router's wires the mean in
                 36.0    3.3 1467.5 ^ u_writeback/lane_data_q[24]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
 
 Their inputs are timed from the mean arrival, so the flow gave those inputs hold buffers too. The hold misses are on scan inputs between flops on different gated branches (the worst at ``u_operand_collector/x_select[0]``). The tree needs its leaf wires estimated as routed, and the chains stitched again in the tree's order, before the next run.
+
+Detailed route
+--------------
+
+``make route-seq`` started at 02:35 on the database above (8 threads, the detailed route shared the machine with a CI run for its first 40 minutes). The router's violation count after each of its iterations::
+
+   27136  6071  5274  737  256  191  167  159  159  147  134  131  131  131  129  128  127
+
+After the fourth iteration the count fell by one or two an iteration, at about three minutes each, and the router allows 64. The run was stopped after its seventeenth iteration, at 127 violations and 2 hours 10 minutes, since it could not finish within the session. The router writes its database only at its end, so there is no routed database, no violation report, no extraction, no GDS and no sign-off run of the partition from this run.
+
+Next: end the router after about 20 iterations (``DETAILED_ROUTE_END_ITERATION``) and mend what is left by an ECO stage on the routed database, or find the cause of the last hundred from its report first. The clock tree's leaf wires and the chains' order (above) come before that, since they change the database that is routed.

@@ -2,11 +2,11 @@
 
 ODAWARA-SEQ is the fragment shader sequencer cluster of a discrete GPU: four multithreaded sequencers, each a hardened partition `fsc_seq` with its register banks, and a top level `fsc_cluster` with the quad distributor, the instruction store and the texture and output routers. Each sequencer keeps up to 12 groups of eight fragments in flight (the specification accepts 12 to 16) and issues one instruction a cycle from the oldest ready group, switching groups at every texture fetch so that the 150-cycle texture latency is hidden. It is built in ASAP7 at 937.5 MHz with 36 SRAM macros.
 
-![fsc_seq placed on its outline, run seq-place-3](runs/seq-place-3.png)
+![fsc_seq after its clock tree and global route, run seq-route-1](runs/seq-route-1.png)
 
-The partition `fsc_seq` after placement (run seq-place-3): the four register banks in the north, the return queue column beside them, and the logic of the bank column and the spine side in grey.
+The partition `fsc_seq` after its clock tree and global route (run seq-route-1): the four register banks in the north, the return queue column beside them, and the cells in grey.
 
-The design is **not signed off**. This checkout holds the RTL, the testbench, the constraints and the flow of both levels. The partition has been taken through its clock tree and routing (runs seq-cts-2 and seq-route-1), and the top through placement (cluster-place-3) and a trial of its clock tree and global route (cluster-route-0). The table below marks each target that is not yet met or not yet measured, and `signoff/pending` lists the sign-off checks that fail today.
+The design is **not signed off**. This checkout holds the RTL, the testbench, the constraints and the flow of both levels. The partition has been taken through its clock tree and global route, and its detailed route was stopped short (runs seq-cts-2 and seq-route-1). The top has been placed (cluster-place-3), and its clock tree and global route were tried outside the flow (cluster-route-0 and cluster-route-1). The table below marks each target that is not yet met or not yet measured, and `signoff/pending` lists the sign-off checks that fail today.
 
 ## RTL freeze
 
@@ -37,12 +37,12 @@ Figures come from the runs named in the last column, on the commit that each rec
 | I/O delays | quad 430 ps, lanes and shade 480 ps, texture 530 ps, ring 2.0 ns | in the constraints; early sign-off passes on both placed levels | seq-place-4, cluster-place-3 |
 | Clock insertion and skew | at most 595 ps (350 in a partition), skew at most 100 ps | missed in `fsc_seq` alone: 255 to 407 ps, skew 152 ps at the slow corner with routed wires (235 to 353 ps, 118 ps at the tree stage); the top's tree is not built on the routed partition's views yet | seq-cts-2, seq-route-1 |
 | Static IR drop | at most 3% per rail at 1.25 times virus power (0.4% partition, 2.0% top in the locked limits) | missed, estimate on the placed databases: `fsc_seq` VDD 3.23%, VSS 2.09%; `fsc_cluster` spine VDD 4.90%, VSS 5.12%; both levels 7.2 to 8.0%; listed in `signoff/pending` | `make ir-drop` on seq-place-3 and cluster-place-3 |
-| Routing layers | partitions to M6, top to M7, M8 and M9 power | `fsc_seq` routed on M2 to M6 with no global-route overflow | seq-route-1 |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power | `fsc_seq` globally routed on M2 to M6 with no overflow; its detailed route stopped after 17 iterations at 127 violations; the top's global route leaves 24,317 of overflow after its tree | seq-route-1, cluster-route-1 |
 | Mutants | 85% of 30, 70% of 20 in control | `fsc_seq` 30 of 30, control 17 of 20; `fsc_cluster` 27 of 30, control 17 of 20; survivors in `doc/verification.rst` | `make mutants`, commit 50f1a76 |
 | No unknown control output after reset | four-state simulation | `make xstate` passes; `make xstate-fault` fails as it must | `scripts/xstate.sh` |
 | Coverage | 90% of lines and branches | 100% and 100%, in CI | `make coverage`, commit 50f1a76 |
 
-What is open: the partition's hold after routing and its clock skew (the tree's leaf wires are estimated too short at the tree stage, and the scan chains cross gated branches), the top's routing congestion (cluster-route-0), its clock tree on the routed partition's views and its routing, power grid sizing for the IR drop, the top's GDS, and a full sign-off run of the top. No level has been signed off.
+What is open: the partition's detailed route (stopped at 127 violations), its hold after routing and its clock skew (the tree's leaf wires are estimated too short at the tree stage, and the scan chains cross gated branches), the top's routing congestion after its clock tree (cluster-route-1), its clock tree on the routed partition's views, power grid sizing for the IR drop, GDS of both levels and the full sign-off run of both. No level has been signed off. The top's committed placement hooks have changed since cluster-place-3, so the next `make place-cluster` places it again.
 
 ## Using it
 
