@@ -36,12 +36,23 @@ build/fsc_cluster/results/5_1_grt.odb: build/fsc_cluster/stamps/global_route
 build/fsc_cluster/stamps/detailed_route: build/fsc_cluster/results/5_1_grt.odb flow-force
 	$(call stamp,$@,build/fsc_cluster/stamps/global_route flow/route_hooks/detailed_route.tcl,$(call cluster_route_settings,Detailed route,Final))
 
-build/fsc_cluster/results/5_route.odb: build/fsc_cluster/stamps/detailed_route
-	$(call cluster_route_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+build/fsc_cluster/results/5_3_fillcell.odb: build/fsc_cluster/stamps/detailed_route
+	$(call cluster_route_orfs,do-5_2_route do-5_3_fillcell)
+
+# Timing ECO on the routed database (flow/route_hooks/eco.tcl), whose result
+# stands as the routed database for the final stage
+build/fsc_cluster/stamps/eco: build/fsc_cluster/results/5_3_fillcell.odb flow-force
+	$(call stamp,$@,build/fsc_cluster/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/clock_report.tcl \
+	  constraints/fsc_cluster.flow.sdc constraints/fsc_cluster.func.sdc,$(call cluster_route_settings,Detailed route,Final))
+
+build/fsc_cluster/results/5_route.odb: build/fsc_cluster/stamps/eco
+	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb $(call cluster_route_orfs,run RUN_SCRIPT=flow/route_hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco PARTITION_VIEWS=$(ROUTED_PARTITION_VIEWS))
+	cp build/fsc_cluster/results/5_4_eco.odb $@
+	$(call cluster_route_orfs,do-5_route.sdc)
 
 # Final database, reports and GDS, with the routed partition's layout
 build/fsc_cluster/stamps/final: build/fsc_cluster/results/5_route.odb build/fsc_seq/results/6_final.gds flow-force
-	$(call stamp,$@,build/fsc_cluster/stamps/detailed_route build/fsc_seq/results/6_final.gds \
+	$(call stamp,$@,build/fsc_cluster/stamps/eco build/fsc_seq/results/6_final.gds \
 	  flow/route_hooks/final_report.tcl flow/route_hooks/clock_report.tcl,$(cluster_final_settings))
 
 CLUSTER_FINAL = $(foreach kind,odb v spef gds,build/fsc_cluster/results/6_final.$(kind))
@@ -50,8 +61,9 @@ $(CLUSTER_FINAL) &: build/fsc_cluster/stamps/final
 	$(call cluster_route_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call cluster_route_orfs,do-gds)
 
-.PHONY: cts-cluster global-route-cluster route-cluster final-cluster
+.PHONY: cts-cluster global-route-cluster detailed-route-cluster route-cluster final-cluster
 cts-cluster: build/fsc_cluster/results/4_cts.odb
 global-route-cluster: build/fsc_cluster/results/5_1_grt.odb
+detailed-route-cluster: build/fsc_cluster/results/5_3_fillcell.odb
 route-cluster: build/fsc_cluster/results/5_route.odb
 final-cluster: $(CLUSTER_FINAL)

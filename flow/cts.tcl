@@ -373,8 +373,15 @@ report_clock_tree 4_cts_tree
 
 # Setup and hold against the tree, then legalize what repair added. Every
 # scan input needs a little hold, so the stock cap of 20% more buffers is
-# raised.
+# raised. Hold repair may also use the kit's delay cells, which the flow's
+# dont-use list bars with every other *xp* cell: with buffers alone the
+# tree of seq-route-2 took 13,534 of them, 2,424 in the corner of the fetch
+# and lower texture pins, whose rows then stood at 76% and kept the
+# detailed router from converging there.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing_helper -max_buffer_percent 30
+set_dont_use $delay_cells
 detailed_placement
 optimize_mirroring
 utl::info FLW 703 "Placement violations [check_placement -verbose]."

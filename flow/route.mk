@@ -30,12 +30,23 @@ build/fsc_seq/results/5_1_grt.odb: build/fsc_seq/stamps/global_route
 build/fsc_seq/stamps/detailed_route: build/fsc_seq/results/5_1_grt.odb flow-force
 	$(call stamp,$@,build/fsc_seq/stamps/global_route flow/route_hooks/detailed_route.tcl,$(call route_settings,Detailed route,Final))
 
-build/fsc_seq/results/5_route.odb: build/fsc_seq/stamps/detailed_route
-	$(call route_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+build/fsc_seq/results/5_3_fillcell.odb: build/fsc_seq/stamps/detailed_route
+	$(call route_orfs,do-5_2_route do-5_3_fillcell)
+
+# Timing ECO on the routed database (flow/route_hooks/eco.tcl), whose result
+# stands as the routed database for the final stage
+build/fsc_seq/stamps/eco: build/fsc_seq/results/5_3_fillcell.odb flow-force
+	$(call stamp,$@,build/fsc_seq/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/clock_report.tcl \
+	  constraints/fsc_seq.flow.sdc constraints/fsc_seq.func.sdc,$(call route_settings,Detailed route,Final))
+
+build/fsc_seq/results/5_route.odb: build/fsc_seq/stamps/eco
+	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb $(call route_orfs,run RUN_SCRIPT=flow/route_hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	cp build/fsc_seq/results/5_4_eco.odb $@
+	$(call route_orfs,do-5_route.sdc)
 
 # Final database, reports and GDS
 build/fsc_seq/stamps/final: build/fsc_seq/results/5_route.odb flow-force
-	$(call stamp,$@,build/fsc_seq/stamps/detailed_route flow/route_hooks/final_report.tcl flow/route_hooks/clock_report.tcl,$(final_settings))
+	$(call stamp,$@,build/fsc_seq/stamps/eco flow/route_hooks/final_report.tcl flow/route_hooks/clock_report.tcl,$(final_settings))
 
 SEQ_FINAL = $(foreach kind,odb v spef gds,build/fsc_seq/results/6_final.$(kind))
 
@@ -55,9 +66,10 @@ $(SEQ_FINAL_VIEWS) &: build/fsc_seq/stamps/views_final
 	  VIEWS_SPEF=build/fsc_seq/results/6_final.spef VIEWS_SDC=constraints/fsc_seq.model.sdc VIEWS_DIR=build/fsc_seq/views_final \
 	  $(call route_orfs,run RUN_SCRIPT=flow/route_hooks/views.tcl RUN_LOG_NAME_STEM=6_views_$(corner)) &&) true
 
-.PHONY: cts-seq global-route-seq route-seq final-seq views-seq-final
+.PHONY: cts-seq global-route-seq detailed-route-seq route-seq final-seq views-seq-final
 cts-seq: build/fsc_seq/results/4_cts.odb
 global-route-seq: build/fsc_seq/results/5_1_grt.odb
+detailed-route-seq: build/fsc_seq/results/5_3_fillcell.odb
 route-seq: build/fsc_seq/results/5_route.odb
 final-seq: $(SEQ_FINAL)
 views-seq-final: $(SEQ_FINAL_VIEWS)

@@ -62,9 +62,16 @@ export HOLD_SLACK_MARGIN = 5
 # Global route. On seq-cts-2 the router's overflow iterations swung between
 # 6 and 31 gcells after the tenth, each a single track over at the return
 # queue's address pins. The detailed router takes that little, so global
-# routing goes on with it after 15 iterations.
+# routing goes on with what is left. With 15 iterations on seq-route-3's
+# tree, the router's extra iterations (GRT-0101) removed every overflow by
+# detours, clock nets among them: the clk net from its pin to the tree's
+# root ran 235 um for 119 um of spread, one clock gate's net 221 um for 56,
+# and the mean insertion rose from 340 ps after the tree to 511 ps, with
+# 245 ps of skew and -149 ps of hold. After 3 iterations 117 gcells are
+# left over, the mean is 350 ps and the skew 131.5 ps (trial on the same
+# tree).
 export PRE_GLOBAL_ROUTE_TCL = flow/route_hooks/routing_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 1 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 # The platform has no antenna diode (GRT-0246), so the repair has nothing to
 # insert, and the antenna check is sign-off's.

@@ -1,0 +1,130 @@
+# Timing ECO on the routed database: hold (and what setup sizing can mend)
+# on extracted parasitics, each corner on its own, then an incremental
+# global and detailed route of the nets that changed.
+#
+# The flow's hold repair ends at the clock tree with placement parasitics;
+# global routing adds wire and skew, and its own hold pass is left out
+# (six seconds an endpoint, global_route_repair.tcl). This stage closes
+# hold where sign-off measures it. Input: ECO_INPUT (the routed and filled
+# database of the stage before), output: ECO_OUTPUT, with reports under
+# REPORTS_DIR/5_4_eco_*.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+source [file join [file dirname [info script]] clock_report.tcl]
+
+set block [ord::get_db_block]
+set corners $::env(CORNERS)
+
+# Extracted parasitics, read for each corner, then the flow's constraints
+# against the routed tree (the port budgets count from its mean arrival).
+define_process_corner -ext_model_index 0 X
+proc extract_and_read {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(CTS_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# The worst paths of setup and hold at each corner; report_clock_tree
+# (clock_report.tcl) logs the slack figures of both corners.
+proc eco_paths {stage} {
+  set file $::env(REPORTS_DIR)/5_4_eco_$stage.rpt
+  close [open $file w]
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $file
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format end >> $file
+  }
+}
+
+extract_and_read 5_4_eco_before
+report_clock_tree 5_4_eco_before
+eco_paths before
+
+# Every instance's place and master before the repair, to find what moved
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# Setup by sizing only, so that no new net crosses the routed layout, then
+# hold, which may use the kit's delay cells (barred with the other *xp*
+# cells by the flow's dont-use list).
+repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin 0 -skip_last_gasp -verbose
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+set_dont_use $delay_cells
+
+# Legalize: only new and resized cells may move. Every other cell is
+# locked around the placer and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 961 "ECO placement violations [check_placement -verbose]."
+
+# Nets whose pins changed or moved lose their wires, so that the detailed
+# router connects them afresh from the incremental global route.
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 962 "ECO: $changed new, moved or resized instances, [dict size $touched] nets rerouted, $destroyed wires removed."
+
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Fill and decap again before routing, as in the flow's detailed route
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+if {![design_is_routed]} {
+  error "ECO left unrouted nets."
+}
+
+extract_and_read 5_4_eco_after
+report_clock_tree 5_4_eco_after
+eco_paths after
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

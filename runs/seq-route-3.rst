@@ -1,0 +1,68 @@
+seq-route-3: delay cells for hold, and a global route that keeps the clock nets short
+====================================================================================
+
+``make global-route-seq`` and then ``make route-seq final-seq views-seq-final`` (8 threads) from the floorplan, on the commit that this record comes with. The RTL is the frozen one of 50f1a76, and the floorplan and pins are those of seq-route-2 (the pin placer lost only an unused procedure, and the 2,318 pins came out where the views of seq-route-2 have them).
+
+Delay cells for hold
+--------------------
+
+seq-route-2's detailed route stalled in the corner of the fetch and lower texture pins, whose rows held 2,424 hold buffers at 76%. The flow's dont-use list bars every ``*xp*`` cell, the kit's delay cells ``HB1xp67`` to ``HB4xp67`` among them, so hold was repaired with buffers alone. The tree's repair (``flow/cts.tcl``) now frees the delay cells for its duration, as the top's does since cluster-cts-2.
+
+=========================================== ===================== =====================
+Figure (slow corner unless named)           seq-route-2           this run
+=========================================== ===================== =====================
+clk insertion after the tree, min/mean/max  278 / 340 / 375 ps    278 / 340 / 375 ps
+hold endpoints before repair                7,484                 7,484
+hold buffers and delay cells                13,534                6,923
+setup / hold WNS after repair, slow         +4.2 / -0.4 ps        +3.4 / -0.3 ps
+hold WNS after repair, fast                 -8.3 ps               -3.9 ps
+cells / utilization after the tree          63,893 / 59.4%        57,282 / 58.3%
+corner x > 140 um, y 40 to 80 um: hold      2,424 cells,          902 cells,
+cells, and cell area                        823 um2 (76%)         737 um2 (68%)
+=========================================== ===================== =====================
+
+The placement is that of seq-route-2 (same inputs), so the tree is too. The delay cells halve the count of hold cells, and the corner loses 1,522 of them; the area falls less, since a delay cell is larger than a buffer.
+
+Global route: clock nets detoured
+---------------------------------
+
+The first global route on this tree removed every overflow, where seq-route-2's had left 277 gcells, and the clock came out far later than after the tree::
+
+   CLOCK 5_1_grt clk slow registers=9344 insertion_min=358.5 mean=511.4 max=604.0 skew=245.5
+   TIMING 5_1_grt slow setup_wns=-9.0 setup_tns=-10.2 hold_wns=-149.4 hold_tns=-101507.1
+   TIMING 5_1_grt fast setup_wns=133.6 setup_tns=0.0 hold_wns=-170.6 hold_tns=-408420.3
+
+Its setup repair took 36 minutes. The same database with placement estimates gives the tree's figures, so the wires were the cause. The worst hold path's capture clock shows it: the ``clk`` net from the pin to the tree's root buffer took 197 ps (slew 526 ps at the root) against 55 ps with placement estimates. The router's guides for that net run south to y = 24.5 um and back, 235 um of route for 119 um of spread between its three terminals; a clock gate's subtree net in the write buffers ran 221 um for 56 um. These detours come from the router's extra iterations after its 15 congestion iterations (``GRT-0101``), which cleared the last overflow by rerouting nets round it, clock nets among them. Restricting clock nets to M4 to M6 in the hook changed nothing (the same 705,189 um of wire, since the platform already routes clocks there), so that line was dropped again.
+
+Two trials on the tree's database, global route and estimate only:
+
+=========================================== ===================== ===================== =====================
+Figure (slow corner unless named)           15 iterations (flow)  3 iterations          3-D router (CUGR)
+=========================================== ===================== ===================== =====================
+overflow                                    0                     117 gcells            12,750 (wire)
+wire length                                 705,189 um            678,840 um            784,601 um
+clk insertion, min / mean / max             359 / 511 / 604 ps    282 / 350 / 413 ps    283 / 358 / 434 ps
+clk skew, slow / fast                       245.5 / 226.6 ps      131.5 / 113.5 ps      150.5 / 110.0 ps
+setup WNS before repair                     -147.1 ps             -96.1 ps              -244.1 ps
+hold WNS, slow / fast                       -149.4 / -170.6 ps    -15.3 / -42.6 ps      -52.8 / -56.7 ps
+=========================================== ===================== ===================== =====================
+
+The partition's global route now stops its congestion iterations after three (``GLOBAL_ROUTE_ARGS``), and the detailed router takes the 117 gcells left over.
+
+Global route in the flow, with 3 iterations:
+
+=========================================== ===================== =====================
+Figure (slow corner unless named)           seq-route-2           this run
+=========================================== ===================== =====================
+overflow left to the detailed router        277 gcells            117 gcells
+wire length                                 738,069 um            678,840 um
+setup WNS / TNS after repair                -14.8 ps / -33 ps     +2.0 ps / 0 ps
+hold WNS / TNS, slow                        -10.0 ps / -149 ps    -39.0 ps / -478 ps
+hold WNS / TNS, fast                        -44.1 ps / -15,182 ps -32.7 ps / -3,790 ps
+clk insertion, min / mean / max             290 / 357 / 412 ps    282 / 349 / 400 ps
+clk skew, slow / fast                       122.5 / 106.9 ps      117.3 / 92.1 ps
+cells / utilization                         64,049 / 59.6%        57,300 / 58.4%
+setup repair after global routing           about 5 minutes       2 minutes
+=========================================== ===================== =====================
+
+Hold is left to the ECO on the routed database (``flow/route_hooks/eco.tcl``).
