@@ -101,8 +101,12 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/route_hooks/global_route.tcl
 
-# Detailed route
+# Detailed route. In cluster-route-3's first detailed route the router's
+# count fell from 10,579 to 102 in five iterations and to 10 by the 25th,
+# all at pins on the die edge and at the partitions' edges, at up to 25 GB;
+# it stops after 20, and what is left is listed.
 export PRE_DETAIL_ROUTE_TCL = flow/route_hooks/detailed_route.tcl
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Final. The flow's own drop analysis stops on M8 and M9, which have no
 # resistance in the platform; the project's IR drop measure gives them one
