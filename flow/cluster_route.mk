@@ -1,6 +1,7 @@
 # Clock tree, routing and finishing of fsc_cluster, included by flow/flow.mk
 
 CLUSTER_ROUTE_CORES = 6
+ECO_STAGE ?= 0
 
 # $(call cluster_route_settings,FROM,TO): the lines of the top's
 # configuration from one heading of its clock tree part up to the next
@@ -40,14 +41,22 @@ build/fsc_cluster/results/5_3_fillcell.odb: build/fsc_cluster/stamps/detailed_ro
 	$(call cluster_route_orfs,do-5_2_route do-5_3_fillcell)
 
 # Timing ECO on the routed database (flow/route_hooks/eco.tcl), whose result
-# stands as the routed database for the final stage
+# stands as the routed database for the final stage. It is left out unless
+# ECO_STAGE = 1: in seq-route-3 the database reached the ECO's detailed
+# route without its signal wires (the router found 82,000 shapes on M2 and
+# 996,611 violations at 40% of its first iteration), so the final stage
+# takes the routed and filled database as it is.
 build/fsc_cluster/stamps/eco: build/fsc_cluster/results/5_3_fillcell.odb flow-force
 	$(call stamp,$@,build/fsc_cluster/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/clock_report.tcl \
-	  constraints/fsc_cluster.flow.sdc constraints/fsc_cluster.func.sdc,$(call cluster_route_settings,Detailed route,Final))
+	  constraints/fsc_cluster.flow.sdc constraints/fsc_cluster.func.sdc,$(call cluster_route_settings,Detailed route,Final); echo ECO_STAGE=$(ECO_STAGE))
 
 build/fsc_cluster/results/5_route.odb: build/fsc_cluster/stamps/eco
+ifeq ($(ECO_STAGE),1)
 	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb $(call cluster_route_orfs,run RUN_SCRIPT=flow/route_hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco PARTITION_VIEWS=$(ROUTED_PARTITION_VIEWS))
 	cp build/fsc_cluster/results/5_4_eco.odb $@
+else
+	cp build/fsc_cluster/results/5_3_fillcell.odb $@
+endif
 	$(call cluster_route_orfs,do-5_route.sdc)
 
 # Final database, reports and GDS, with the routed partition's layout

@@ -66,3 +66,24 @@ setup repair after global routing           about 5 minutes       2 minutes
 =========================================== ===================== =====================
 
 Hold is left to the ECO on the routed database (``flow/route_hooks/eco.tcl``).
+
+Detailed route
+--------------
+
+``make route-seq``, 8 threads, with the top's detailed route (6 threads) and for its last half hour a CI run beside it. The router's count after each iteration::
+
+   iteration   0       1      2      3    4    5, 6   7 to 10   11 to 14   15
+   violations  19,437  3,222  2,618  76   15   14     4         3          0
+   minutes     25.6    28.8   19.3   9.0  1.6  0.5    8 to 0.1  2.5 to 0.1 1.5
+
+It ended by itself at no violation after 16 iterations, in 1 hour 52 minutes at 23 GB, where seq-route-2 stood at 4,283 after six. Extracted (OpenRCX, the platform's rules), each corner on its own::
+
+   CLOCK 5_4_eco_before clk slow registers=9344 insertion_min=288.3 mean=355.0 max=413.3 skew=125.1
+   CLOCK 5_4_eco_before clk fast registers=9344 insertion_min=180.1 mean=224.3 max=275.6 skew=95.5
+   TIMING 5_4_eco_before slow setup_wns=-64.6 setup_tns=-2403.3 hold_wns=-36.4 hold_tns=-211.0
+   TIMING 5_4_eco_before fast setup_wns=146.6 setup_tns=0.0 hold_wns=-30.4 hold_tns=-2078.6
+
+Timing ECO: the routed wires were lost
+--------------------------------------
+
+``flow/route_hooks/eco.tcl`` ran on the routed and filled database. Setup sizing mended 37 cells (it stayed at -64.6 ps, since the worst paths gain nothing from sizing), and hold repair found 614 endpoints and inserted 596 delay cells and buffers; legalizing moved nothing else. The script then found no wire on any of the 1,265 nets that touch a new, moved or resized cell (``FLW-0962 ... 0 wires removed``), and the detailed router that followed read only 82,000 shapes on M2 (the rails and pins) and counted 996,611 violations at 40% of its first iteration, at 26 GB: every signal wire of the database was gone before the router saw it, between the extraction and the router (``remove_fillers``, the incremental global route, repair and legalization). The run was stopped. The cause is not yet found, so the ECO stage is left out of the flow (``ECO_STAGE = 1`` runs it), and the final stage takes the routed database with the hold misses above.
