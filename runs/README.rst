@@ -186,5 +186,25 @@ One row for each run that decided something, failed ones too. Figures are at the
      - 2,511 (CUGR)
      -  
      - 5,652
+   * - seq-route-3
+     - fsc_seq
+     - 4716208
+     - clock tree with delay cells for hold, global route (3 iterations), detailed route, final database, GDS and views; ECO stage stopped
+     - -51.7
+     - -826
+     - -36.4 (FF -30.4)
+     - 117
+     - 0
+     - 7,890
+   * - cluster-route-3
+     - fsc_cluster
+     - 18a5068
+     - detailed route on cluster-route-2's global route, stopped twice for memory
+     -  
+     -  
+     -  
+     - 2,511 (CUGR)
+     - 10 (router, stopped)
+     -  
 
 Each run has its record beside this file, under the run's name.

@@ -87,3 +87,54 @@ Timing ECO: the routed wires were lost
 --------------------------------------
 
 ``flow/route_hooks/eco.tcl`` ran on the routed and filled database. Setup sizing mended 37 cells (it stayed at -64.6 ps, since the worst paths gain nothing from sizing), and hold repair found 614 endpoints and inserted 596 delay cells and buffers; legalizing moved nothing else. The script then found no wire on any of the 1,265 nets that touch a new, moved or resized cell (``FLW-0962 ... 0 wires removed``), and the detailed router that followed read only 82,000 shapes on M2 (the rails and pins) and counted 996,611 violations at 40% of its first iteration, at 26 GB: every signal wire of the database was gone before the router saw it, between the extraction and the router (``remove_fillers``, the incremental global route, repair and legalization). The run was stopped. The cause is not yet found, so the ECO stage is left out of the flow (``ECO_STAGE = 1`` runs it), and the final stage takes the routed database with the hold misses above.
+
+Final database, GDS and views
+-----------------------------
+
+``make final-seq views-seq-final``: the final database of the routed partition without the ECO, each corner read from its own extraction (``flow/route_hooks/final_report.tcl``), the GDS merged with the kit's cells, and the views written one corner a session.
+
+.. image:: seq-route-3.png
+
+::
+
+   CLOCK 6_final clk slow registers=9344 insertion_min=288.3 mean=355.0 max=413.3 skew=125.1
+   CLOCK 6_final clk fast registers=9344 insertion_min=180.1 mean=224.3 max=275.6 skew=95.5
+   TIMING 6_final slow setup_wns=-51.7 setup_tns=-826.3 hold_wns=-36.4 hold_tns=-296.3
+   TIMING 6_final fast setup_wns=146.6 setup_tns=0.0 hold_wns=-30.4 hold_tns=-4023.4
+   AREA 6_final cells=57300 cell_area=7890 utilization=58.4
+
+Worst setup endpoints (slow corner) and hold endpoints (fast corner)::
+
+   u_group_table/g_slot[0].slot_pc[9]$_DFF_P_/D            -51.68
+   u_group_table/g_slot[0].slot_pc[8]$_DFF_P_/D            -34.83
+   g_bank[0].u_bank/row_q[0]$_DFF_P_/D                     -27.17
+   g_bank[0].u_bank/u_data_gate/u_cell/ENA                 -18.72
+   u_writeback/g_buffer[3].g_entry[3].stored[27]$_DFF_P_/SI  -30.35 (hold)
+   u_writeback/g_buffer[1].g_entry[0].stored[226]$_DFF_P_/D  -26.34 (hold)
+
+The SRAM clock pins stand 5.8 to 83.7 ps ahead of the mean of their input registers (60 ps planned): the banks' taps, beside the clock gates moved up the tree, came out later than planned and the return queue's read clocks earlier. The hold misses sit in the write buffers, scan inputs and data alike, behind their entry clock gates, whose subtree nets span up to 117 um.
+
+Not run or not checked
+----------------------
+
+The ECO stage (above), flat timing and the clock measure across the hierarchy, the scan shift simulation of the final netlist and the IR drop of the routed database; the grid change of seq-ir-1 is not in this floorplan.
+
+Sign-off
+--------
+
+``signoff run signoff/fsc_seq.toml --record`` (8 jobs, both modes, every check) on the final database and GDS of this run, with the configuration of commit 4716208. Verdicts as printed (``build/signoff/fsc_seq``)::
+
+   PASS  lock, placement, size, design, grid, lvs, parasitics, corners, bench, coverage,
+         routing, macros, power, gatesim, drc, mutants
+   N/A   rebuilt, frozen, antenna (the kit has no antenna rules)
+   FAIL  structure    26 unread inputs not listed (the reserved instruction bits and quad_last)
+   FAIL  crossings    26 crossings of the register ring with no [[crossing]] entry
+   FAIL  equiv, rtl   the scan inserted after synthesis was not listed under [[inserted]]
+   FAIL  electrical   51 pins over the 320 ps slew limit at SS, worst 369 ps
+   FAIL  slack        setup -64.4 ps (func, SS, 197 endpoints, 2.39 ns in all);
+                      hold -36.4 ps (SS, 18 endpoints), -32.2 ps (TT), -30.4 ps (FF, 296 endpoints)
+   FAIL  ir           VSS 1.40% (9.83 mV), VDD 0.98% (6.87 mV) against 0.4%
+
+DRC ran on 55 of the die's 272 windows, and 23,403 markers lie in 14 rules that stock blocks break too, which the command does not judge; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck. The checks after mutants (clocks, sdc, constrained, exceptions, levels, goals, faults, record) had not ended when this record was written.
+
+The configuration then gained an ``[[inserted]]`` entry for the scan, two ``[[crossing]]`` entries for the ring node's copy handshake (two synchronisers and the held data they qualify) and ``[[allow]]`` entries for the unread inputs. ``signoff run --only structure,crossings,equiv`` on the same database then passed all three (structure 7 of 7, equiv 6 of 6 compared with scan_en = 0, crossings 4 of 4). The other misses stand in ``signoff/pending``.

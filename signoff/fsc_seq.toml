@@ -68,3 +68,43 @@ model = ["rtl/sram/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/sram/fakeram_256x64.sv"]
+
+# Scan is added after synthesis: the flow swaps every flop for the kit's scan
+# flop (flow/scan_swap.tcl) and stitches the chains by location after global
+# placement (flow/scan_stitch.tcl). The scan ports stand in the RTL, with the
+# outputs tied low. Functional mode holds scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the project's own scripts"
+
+# The register ring's copy handshake (Specification, register ring): the
+# request and acknowledge toggles each enter a two-stage synchroniser, and the
+# clk copy loads the holding register only on the synchronised request, while
+# the holding register stays unchanged until the acknowledge returns.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "request and acknowledge toggles of the ring node's copy handshake, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_register[*].g_present.holding"]
+to = ["u_ring_node.g_register[*].copy"]
+reason = "held ring register values, loaded into the clk copy on the synchronised request only"
+
+# Inputs that the partition does not read by design
+[[allow]]
+what = "unread_input"
+names = ["fetch_rsp_data[0]", "fetch_rsp_data[1]", "fetch_rsp_data[2]", "fetch_rsp_data[3]", "fetch_rsp_data[4]",
+         "fetch_rsp_data[5]", "fetch_rsp_data[6]", "fetch_rsp_data[7]", "fetch_rsp_data[8]", "fetch_rsp_data[9]",
+         "fetch_rsp_data[10]", "fetch_rsp_data[11]", "fetch_rsp_data[12]", "fetch_rsp_data[13]", "fetch_rsp_data[14]",
+         "fetch_rsp_data[15]", "fetch_rsp_data[16]", "fetch_rsp_data[17]", "fetch_rsp_data[18]", "fetch_rsp_data[19]",
+         "fetch_rsp_data[20]", "fetch_rsp_data[21]", "fetch_rsp_data[22]", "fetch_rsp_data[23]", "fetch_rsp_data[32]"]
+reason = "reserved bits 32 and 23:0 of the instruction word, written as 0 (Specification, instructions)"
+
+[[allow]]
+what = "unread_input"
+names = ["quad_last"]
+reason = "on the launch link it only marks beat 1, which the partition counts itself (Interface, launch link)"
