@@ -135,6 +135,15 @@ Sign-off
                       hold -36.4 ps (SS, 18 endpoints), -32.2 ps (TT), -30.4 ps (FF, 296 endpoints)
    FAIL  ir           VSS 1.40% (9.83 mV), VDD 0.98% (6.87 mV) against 0.4%
 
-DRC ran on 55 of the die's 272 windows, and 23,403 markers lie in 14 rules that stock blocks break too, which the command does not judge; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck. The checks after mutants (clocks, sdc, constrained, exceptions, levels, goals, faults, record) had not ended when this record was written.
+DRC ran on 55 of the die's 272 windows, and 23,403 markers lie in 14 rules that stock blocks break too, which the command does not judge; LVS traced the GDS's metal to the cells' pins, since the kit has no LVS deck. The rest of the run::
+
+   PASS  exceptions, constrained, sdc
+   FAIL  clocks       port skew 66.8 ps against 53.3 ps (5% of the period): 72 of 8,690 port registers,
+                      the bank row registers clocked at 319 ps against a mean of 386 ps;
+                      clock slew at TT 128.5 ps against 60 ps at 2 pins (u_writeback/lane_data_q[10])
+   N/A   levels, goals, faults; record (14 figures written to runs/signoff.csv)
+   SIGNOFF FAIL fsc_seq (not signed off): 19 passed; failed: equiv, rtl, structure, crossings, ir, slack, clocks, electrical
+
+The run took 41 minutes.
 
 The configuration then gained an ``[[inserted]]`` entry for the scan, two ``[[crossing]]`` entries for the ring node's copy handshake (two synchronisers and the held data they qualify) and ``[[allow]]`` entries for the unread inputs. ``signoff run --only structure,crossings,equiv`` on the same database then passed all three (structure 7 of 7, equiv 6 of 6 compared with scan_en = 0, crossings 4 of 4). The other misses stand in ``signoff/pending``.
