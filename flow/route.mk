@@ -36,10 +36,10 @@ build/fsc_seq/results/5_3_fillcell.odb: build/fsc_seq/stamps/detailed_route
 
 # Timing ECO on the routed database (flow/route_hooks/eco.tcl), whose result
 # stands as the routed database for the final stage. It is left out unless
-# ECO_STAGE = 1: in seq-route-3 the database reached the ECO's detailed
-# route without its signal wires (the router found 82,000 shapes on M2 and
-# 996,611 violations at 40% of its first iteration), so the final stage
-# takes the routed and filled database as it is.
+# ECO_STAGE = 1: in seq-route-3 the ECO's detailed route jumped from no
+# violation at 20% of its first iteration to 996,611 at 30%, at 26 GB, for a
+# cause not yet found, so the final stage takes the routed and filled
+# database as it is.
 build/fsc_seq/stamps/eco: build/fsc_seq/results/5_3_fillcell.odb flow-force
 	$(call stamp,$@,build/fsc_seq/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/clock_report.tcl \
 	  constraints/fsc_seq.flow.sdc constraints/fsc_seq.func.sdc,$(call route_settings,Detailed route,Final); echo ECO_STAGE=$(ECO_STAGE))

@@ -32,7 +32,7 @@ The first global route on this tree removed every overflow, where seq-route-2's 
    TIMING 5_1_grt slow setup_wns=-9.0 setup_tns=-10.2 hold_wns=-149.4 hold_tns=-101507.1
    TIMING 5_1_grt fast setup_wns=133.6 setup_tns=0.0 hold_wns=-170.6 hold_tns=-408420.3
 
-Its setup repair took 36 minutes. The same database with placement estimates gives the tree's figures, so the wires were the cause. The worst hold path's capture clock shows it: the ``clk`` net from the pin to the tree's root buffer took 197 ps (slew 526 ps at the root) against 55 ps with placement estimates. The router's guides for that net run south to y = 24.5 um and back, 235 um of route for 119 um of spread between its three terminals; a clock gate's subtree net in the write buffers ran 221 um for 56 um. These detours come from the router's extra iterations after its 15 congestion iterations (``GRT-0101``), which cleared the last overflow by rerouting nets round it, clock nets among them. Restricting clock nets to M4 to M6 in the hook changed nothing (the same 705,189 um of wire, since the platform already routes clocks there), so that line was dropped again.
+Its setup repair took 36 minutes. The same database with placement estimates gives the tree's figures, so the wires were the cause. The worst hold path's capture clock shows it: the ``clk`` net from the pin to the tree's root buffer took 197 ps (slew 526 ps at the root) against 55 ps with placement estimates. The router's guides for that net run south to y = 24.5 um and back, 235 um of route for 119 um of spread between its three terminals; a clock gate's subtree net in the write buffers ran 221 um for 56 um. These detours come from the router's extra iterations after its 15 congestion iterations (``GRT-0101``), which cleared the last overflow by rerouting nets round it, clock nets among them. Restricting clock nets to M4 to M6 in the hook changed nothing (the same 705,189 um of wire; the platform sets the same range at the floorplan), so that line was dropped again.
 
 Two trials on the tree's database, global route and estimate only:
 
@@ -83,10 +83,12 @@ It ended by itself at no violation after 16 iterations, in 1 hour 52 minutes at 
    TIMING 5_4_eco_before slow setup_wns=-64.6 setup_tns=-2403.3 hold_wns=-36.4 hold_tns=-211.0
    TIMING 5_4_eco_before fast setup_wns=146.6 setup_tns=0.0 hold_wns=-30.4 hold_tns=-2078.6
 
-Timing ECO: the routed wires were lost
---------------------------------------
+Timing ECO: stopped in its detailed route
+-----------------------------------------
 
-``flow/route_hooks/eco.tcl`` ran on the routed and filled database. Setup sizing mended 37 cells (it stayed at -64.6 ps, since the worst paths gain nothing from sizing), and hold repair found 614 endpoints and inserted 596 delay cells and buffers; legalizing moved nothing else. The script then found no wire on any of the 1,265 nets that touch a new, moved or resized cell (``FLW-0962 ... 0 wires removed``), and the detailed router that followed read only 82,000 shapes on M2 (the rails and pins) and counted 996,611 violations at 40% of its first iteration, at 26 GB: every signal wire of the database was gone before the router saw it, between the extraction and the router (``remove_fillers``, the incremental global route, repair and legalization). The run was stopped. The cause is not yet found, so the ECO stage is left out of the flow (``ECO_STAGE = 1`` runs it), and the final stage takes the routed database with the hold misses above.
+``flow/route_hooks/eco.tcl`` ran on the routed and filled database. Setup sizing mended 37 cells (it stayed at -64.6 ps, since the worst paths gain nothing from sizing), and hold repair found 614 endpoints and inserted 596 delay cells and buffers; legalizing moved nothing else. The script found no wire left on the 1,265 nets that touch a new, moved or resized cell (``FLW-0962 ... 0 wires removed``), since repair itself removes the wires of the nets that it changes. The detailed router that followed counted no violation at 20% of its first iteration and 996,611 at 30% and 40%, at 26 GB, and was stopped.
+
+A probe on the same database afterwards counted the nets that hold wires at each step: 58,676 after loading, extraction and the start of the incremental route, 58,085 after hold repair (the 591 nets that it changed), and 57,372 after legalization, the end of the incremental route and fill. The routed wires are therefore still there when the router starts, and the jump has another cause, not yet found (the router's report was not written, since the run was stopped). The ECO stage is left out of the flow until then (``ECO_STAGE = 1`` runs it), and the final stage takes the routed database with the hold misses above.
 
 Final database, GDS and views
 -----------------------------

@@ -6,7 +6,7 @@ ODAWARA-SEQ is the fragment shader sequencer cluster of a discrete GPU: four mul
 
 The partition `fsc_seq` routed (run seq-route-3): the four register banks in the north, the return queue column beside them, and the cells in grey.
 
-The design is **not signed off**. This checkout holds the RTL, the testbench, the constraints and the flow of both levels. The partition has been taken through the flow to its final database, GDS and timing views, with a detailed route that ended at no violation (run seq-route-3), and its first full sign-off run is recorded there; it misses setup by 51.7 ps and hold by 36.4 ps, since the timing ECO on the routed database is not yet working. The top has been placed on the partition's pins and taken through its clock tree and global route in the flow (cluster-route-2); its detailed route reached 10 violations in its first run and was stopped for memory (cluster-route-3), so it has no GDS yet. The table below marks each target that is not yet met or not yet measured, and `signoff/pending` lists the sign-off checks that fail today.
+The design is **not signed off**. This checkout holds the RTL, the testbench, the constraints and the flow of both levels. The partition has been taken through the flow to its final database, GDS and timing views, with a detailed route that ended at no violation (run seq-route-3), and its first full sign-off run is recorded there; it misses setup by 51.7 ps and hold by 36.4 ps, since the timing ECO on the routed database does not yet work. The top has been placed on the partition's pins and taken through its clock tree and global route in the flow (cluster-route-2); its detailed route reached 10 violations in its first run and was stopped for memory (cluster-route-3), so it has no GDS yet. The table below marks each target that is not yet met or not yet measured, and `signoff/pending` lists the sign-off checks that fail today.
 
 ## RTL freeze
 
@@ -26,7 +26,7 @@ Figures come from the runs named in the last column, on the commit that each rec
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty, 5% OCV | missed: `fsc_seq` -51.7 ps WNS and -826 ps TNS routed and extracted (+2.0 ps after global routing and repair); `fsc_cluster` -18.4 ps placed with ideal clocks, -159.8 ps after its tree and -484.8 ps at global route without repair (texture handshake across the row channel) | seq-route-3, cluster-route-2 |
-| Hold at SS and FF | no negative slack, 8 ps uncertainty | missed: `fsc_seq` -36.4 ps (SS) and -30.4 ps (FF, -4.0 ns TNS) routed and extracted, with no repair after the tree's (the ECO stage lost the routed wires and is left out); `fsc_cluster` -33.1 ps (SS) and -32.8 ps (FF) at global route | seq-route-3, cluster-route-2 |
+| Hold at SS and FF | no negative slack, 8 ps uncertainty | missed: `fsc_seq` -36.4 ps (SS) and -30.4 ps (FF, -4.0 ns TNS) routed and extracted, with no repair after the tree's (the ECO stage is left out, see seq-route-3); `fsc_cluster` -33.1 ps (SS) and -32.8 ps (FF) at global route | seq-route-3, cluster-route-2 |
 | SLVT share | at most 28% of cells | 11.9% of `fsc_seq` | seq-place-3 |
 | Issue rate | at least 750 per mille at 12 and at 16 groups | 805 (`+test=throughput`, `+test=throughput12`) | `make bench`, commit 50f1a76 |
 | Groups in flight | 12 to 16 | `GROUPS` = 12, nearest the cell estimate | seq-synth-1 |
@@ -42,7 +42,7 @@ Figures come from the runs named in the last column, on the commit that each rec
 | No unknown control output after reset | four-state simulation | `make xstate` passes; `make xstate-fault` fails as it must | `scripts/xstate.sh` |
 | Coverage | 90% of lines and branches | 100% and 100%, in CI | `make coverage`, commit 50f1a76 |
 
-What is open: the partition's setup and hold after routing (the ECO stage, `ECO_STAGE=1`, lost every routed wire before its own detailed route in seq-route-3 and is left out of the flow until the cause is found), its clock tree (skew of 125 ps, and the latest registers behind the write buffers' entry gates, whose subtrees span up to 117 um), the top's detailed route, ECO, GDS and sign-off, the texture handshake path across the row channel, power grid sizing for the IR drop, and the project's measures across the hierarchy (flat timing, the clock measure, scan shift of the final netlists). No level has been signed off.
+What is open: the partition's setup and hold after routing (the ECO stage, `ECO_STAGE=1`, repaired hold in seq-route-3 but its detailed route jumped to 996,611 violations, and it is left out of the flow until the cause is found), its clock tree (skew of 125 ps, and the latest registers behind the write buffers' entry gates, whose subtrees span up to 117 um), the top's detailed route, ECO, GDS and sign-off, the texture handshake path across the row channel, power grid sizing for the IR drop, and the project's measures across the hierarchy (flat timing, the clock measure, scan shift of the final netlists). No level has been signed off.
 
 ## Using it
 
@@ -52,7 +52,7 @@ The checks that every change must pass:
 bash .ci/run
 ```
 
-It runs the sign-off command's lock, design, bench and mutant checks at both levels and coverage at the top, the partition's flow through global placement with its constraint and supply checks, the early sign-off of both levels, the floorplan and scan check, and the four-state reset check. `make bench`, `make mutants`, `make place-seq`, `make abstract-seq`, `make place-cluster`, `make cts-seq`, `make detailed-route-seq`, `make route-seq`, `make final-seq`, `make views-seq-final`, `make cts-cluster`, `make global-route-cluster`, `make route-cluster` and `make final-cluster` run the single steps; with `ECO_STAGE=1` the route stages add the timing ECO on the routed database (`flow/route_hooks/eco.tcl`), which does not yet keep the routed wires. The top's route stages read the routed partition's views; with `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt` (after `make views-seq-grt`) they start on the globally routed partition instead. `make signoff` takes both levels from a clean checkout to GDS, runs the sign-off command on each and then the project's own scripts, and prints every verdict; it takes hours. The project's own measures run outside CI: `make scan-shift` (every chain of the placed or final netlists, in Icarus), `make ir-drop` (static drop per rail and region at 1.25 times the virus power, from the bench's virus activity), and `make flat-timing` and `make clock-tree` across the hierarchy once both levels have a clock tree; each has a planted failing case (`make scan-shift-fault`, `make ir-drop-fault`). Results go to `build/`, which may be a link to a cache folder.
+It runs the sign-off command's lock, design, bench and mutant checks at both levels and coverage at the top, the partition's flow through global placement with its constraint and supply checks, the early sign-off of both levels, the floorplan and scan check, and the four-state reset check. `make bench`, `make mutants`, `make place-seq`, `make abstract-seq`, `make place-cluster`, `make cts-seq`, `make detailed-route-seq`, `make route-seq`, `make final-seq`, `make views-seq-final`, `make cts-cluster`, `make global-route-cluster`, `make route-cluster` and `make final-cluster` run the single steps; with `ECO_STAGE=1` the route stages add the timing ECO on the routed database (`flow/route_hooks/eco.tcl`), whose detailed route does not yet work. The top's route stages read the routed partition's views; with `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt` (after `make views-seq-grt`) they start on the globally routed partition instead. `make signoff` takes both levels from a clean checkout to GDS, runs the sign-off command on each and then the project's own scripts, and prints every verdict; it takes hours. The project's own measures run outside CI: `make scan-shift` (every chain of the placed or final netlists, in Icarus), `make ir-drop` (static drop per rail and region at 1.25 times the virus power, from the bench's virus activity), and `make flat-timing` and `make clock-tree` across the hierarchy once both levels have a clock tree; each has a planted failing case (`make scan-shift-fault`, `make ir-drop-fault`). Results go to `build/`, which may be a link to a cache folder.
 
 Tools it needs, all as installed on the build machine: the `signoff` command (the project's sign-off, configured in `signoff/`), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 
