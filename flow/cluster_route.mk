@@ -1,6 +1,8 @@
 # Clock tree, routing and finishing of fsc_cluster, included by flow/flow.mk
 
 CLUSTER_ROUTE_CORES = 6
+# The detailed route runs alone on the machine, at twice the threads
+CLUSTER_DETAILED_ROUTE_CORES = 12
 ECO_STAGE ?= 0
 
 # $(call cluster_route_settings,FROM,TO): the lines of the top's
@@ -38,14 +40,13 @@ build/fsc_cluster/stamps/detailed_route: build/fsc_cluster/results/5_1_grt.odb f
 	$(call stamp,$@,build/fsc_cluster/stamps/global_route flow/route_hooks/detailed_route.tcl,$(call cluster_route_settings,Detailed route,Final))
 
 build/fsc_cluster/results/5_3_fillcell.odb: build/fsc_cluster/stamps/detailed_route
-	$(call cluster_route_orfs,do-5_2_route do-5_3_fillcell)
+	$(call orfs,fsc_cluster,NUM_CORES=$(CLUSTER_DETAILED_ROUTE_CORES) do-5_2_route do-5_3_fillcell)
 
 # Timing ECO on the routed database (flow/route_hooks/eco.tcl), whose result
-# stands as the routed database for the final stage. It is left out unless
-# ECO_STAGE = 1: in seq-route-3 the ECO's detailed route jumped from no
-# violation at 20% of its first iteration to 996,611 at 30%, at 26 GB, for a
-# cause not yet found, so the final stage takes the routed and filled
-# database as it is.
+# stands as the routed database for the final stage. At the top it is left
+# out unless ECO_STAGE = 1: it routes every signal net again from the guides
+# (about 28 GB and an hour and a half at 12 threads, as the top's detailed
+# route), and has not been run on the top yet.
 build/fsc_cluster/stamps/eco: build/fsc_cluster/results/5_3_fillcell.odb flow-force
 	$(call stamp,$@,build/fsc_cluster/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/clock_report.tcl \
 	  constraints/fsc_cluster.flow.sdc constraints/fsc_cluster.func.sdc,$(call cluster_route_settings,Detailed route,Final); echo ECO_STAGE=$(ECO_STAGE))

@@ -67,7 +67,7 @@ $(POWER_DIR)/$(1)/virus_window.sv:
 
 $(POWER_DIR)/$(1)/virus: $(POWER_MODELS) $(2) $(POWER_BENCH) $(POWER_DIR)/$(1)/virus_window.sv
 	verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j $(POWER_THREADS) \
-	  --Mdir $(POWER_DIR)/$(1)/virus_build -o $$@ $(filter-out $(POWER_BENCH),$(POWER_MODELS)) $(2) \
+	  --Mdir $(POWER_DIR)/$(1)/virus_build -o $$(abspath $$@) $(filter-out $(POWER_BENCH),$(POWER_MODELS)) $(2) \
 	  $(POWER_BENCH) $(POWER_DIR)/$(1)/virus_window.sv > $(POWER_DIR)/$(1)/virus_build.log 2>&1
 
 $(POWER_DIR)/$(1)/virus.vcd: $(POWER_DIR)/$(1)/virus
@@ -111,6 +111,18 @@ ir-drop: $(POWER_DIR)/fsc_seq/ir.txt $(POWER_DIR)/fsc_cluster/ir.txt
 	@grep -h '^\(IR\|POWER\) ' $^
 	grep -qx 'IR VERDICT fsc_seq PASS' $(POWER_DIR)/fsc_seq/ir.txt
 	grep -qx 'IR VERDICT fsc_cluster PASS' $(POWER_DIR)/fsc_cluster/ir.txt
+
+# Maps of the drop (scripts/ir_map.py): VDD left, VSS right, 1 um cells,
+# each colour scale ending at its rail's worst drop, which the log prints
+.PHONY: ir-maps
+ir-maps: $(POWER_DIR)/fsc_seq/ir_map.png $(POWER_DIR)/fsc_cluster/ir_map.png
+
+$(POWER_DIR)/%/ir_map.png: $(POWER_DIR)/%/ir.txt scripts/ir_map.py
+	python3 scripts/ir_map.py $(@D)/VDD.voltage.csv 0.7 $(@D)/ir_map_VDD.ppm 1.0 > $(@D)/ir_map.log
+	python3 scripts/ir_map.py $(@D)/VSS.voltage.csv 0.7 $(@D)/ir_map_VSS.ppm 1.0 >> $(@D)/ir_map.log
+	magick $(@D)/ir_map_VDD.ppm $(@D)/ir_map_VSS.ppm -scale $(if $(filter fsc_seq,$*),200%,100%) \
+	  -bordercolor white -border 4 +append -colors 32 $@
+	cat $(@D)/ir_map.log
 
 # A planted fault: the partition's VDD straps on M5 taken out, so that the
 # rails no longer reach the M6 pins

@@ -1,7 +1,7 @@
 # Clock tree, routing and finishing of fsc_seq, included by flow/flow.mk
 
 ROUTE_CORES = 8
-ECO_STAGE ?= 0
+ECO_STAGE ?= 1
 
 # $(call route_settings,FROM,TO): the lines of the partition's configuration
 # from one heading of its clock tree part up to the next
@@ -35,11 +35,13 @@ build/fsc_seq/results/5_3_fillcell.odb: build/fsc_seq/stamps/detailed_route
 	$(call route_orfs,do-5_2_route do-5_3_fillcell)
 
 # Timing ECO on the routed database (flow/route_hooks/eco.tcl), whose result
-# stands as the routed database for the final stage. It is left out unless
-# ECO_STAGE = 1: in seq-route-3 the ECO's detailed route jumped from no
-# violation at 20% of its first iteration to 996,611 at 30%, at 26 GB, for a
-# cause not yet found, so the final stage takes the routed and filled
-# database as it is.
+# stands as the routed database for the final stage; ECO_STAGE = 0 leaves
+# it out, and the final stage takes the routed and filled database as it
+# is. The ECO removes every signal wire and routes the partition again from
+# the guides: with only the changed nets' wires removed (seq-route-3), its
+# router jumped from no violation at 20% of its first iteration to 996,611
+# at 30%, for a cause not yet found. Like the first detailed route, it
+# needs about 22 GB and two hours.
 build/fsc_seq/stamps/eco: build/fsc_seq/results/5_3_fillcell.odb flow-force
 	$(call stamp,$@,build/fsc_seq/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/clock_report.tcl \
 	  constraints/fsc_seq.flow.sdc constraints/fsc_seq.func.sdc,$(call route_settings,Detailed route,Final); echo ECO_STAGE=$(ECO_STAGE))

@@ -206,5 +206,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      - 2,511 (CUGR)
      - 10 (router, stopped)
      -  
+   * - cluster-route-4
+     - fsc_cluster
+     - 47bdda2
+     - final database, GDS and first sign-off; flat timing and the clock measure
+     - -283 (-363 at the lane ports)
+     - -23,790
+     - -35.9 (SS), -28.9 (FF)
+     -  
+     - 15 (router, after 20 iterations)
+     - 5,652
 
 Each run has its record beside this file, under the run's name.

@@ -119,7 +119,26 @@ The SRAM clock pins stand 5.8 to 83.7 ps ahead of the mean of their input regist
 Not run or not checked
 ----------------------
 
-The ECO stage (above), flat timing and the clock measure across the hierarchy, the scan shift simulation of the final netlist and the IR drop of the routed database; the grid change of seq-ir-1 is not in this floorplan.
+The ECO stage (above) and flat timing and the clock measure across the hierarchy; the grid change of seq-ir-1 is not in this floorplan.
+
+The scan shift simulation of this run's final netlist (``make scan-shift-seq``, Icarus, a later session) passed every chain::
+
+   SCAN VERDICT PASS 24 chains, 9430 flops, 878 shift cycles
+
+The longest chain has 407 flops.
+
+The project's static drop (``make ir-drop-seq``, a later session) on this run's final database, at the typical corner with the virus activity of the top-level bench (99.1% of pins) scaled to 1.25 times, sources at the partition's M6 pins under the top's M7 straps::
+
+   POWER fsc_seq virus_mw=40.129 cells_mw=19.329 macros_mw=20.800 analysed_mw=50.161
+   IR fsc_seq VDD all worst_mv=15.481 worst_pct=2.212 virus_pct=1.769 at output1762 (95.2290, 0.5400)
+   IR fsc_seq VSS all worst_mv=15.408 worst_pct=2.201 virus_pct=1.761 at clkbuf_1_0__f_g_bank\[3\].u_bank\/data_clock (114.5340, 90.4500)
+   IR VERDICT fsc_seq FAIL
+
+Against 0.5% at 1.25 times (0.4% at virus power), both rails miss by more than four times; the sign-off command's own figures on the same database are lower (VSS 1.40%, VDD 0.98%), since it feeds the grid otherwise. The map (``make ir-maps``, scripts/ir_map.py; VDD left, VSS right, 1 um cells, red at each rail's worst) shows where:
+
+.. image:: seq-route-3-ir.png
+
+VDD drops most along the south row, where the lane port output buffers sit under the die edge (output1762 at y = 0.54 um); VSS drops most in the column east of the west-centre SRAMs, at bank 3's data clock gate and its first clock buffers. These are the spots that seq-ir-1 found on the placed database; its M5 pitch of 2.7 um and padded lane port buffers are not in this floorplan.
 
 Sign-off
 --------
@@ -148,4 +167,4 @@ DRC ran on 55 of the die's 272 windows, and 23,403 markers lie in 14 rules that 
 
 The run took 41 minutes.
 
-The configuration then gained an ``[[inserted]]`` entry for the scan, two ``[[crossing]]`` entries for the ring node's copy handshake (two synchronisers and the held data they qualify) and ``[[allow]]`` entries for the unread inputs. ``signoff run --only structure,crossings,equiv`` on the same database then passed all three (structure 7 of 7, equiv 6 of 6 compared with scan_en = 0, crossings 4 of 4). The other misses stand in ``signoff/pending``.
+The configuration then gained an ``[[inserted]]`` entry for the scan, two ``[[crossing]]`` entries for the ring node's copy handshake (two synchronisers and the held data they qualify) and ``[[allow]]`` entries for the unread inputs. ``signoff run --only structure,crossings,equiv`` on the same database then passed all three (structure 7 of 7, equiv 6 of 6 compared with scan_en = 0, crossings 4 of 4). ``signoff run --only rtl`` on the same database, in a later session, passed too (compared with scan_en = 0, the 24 scan outputs left out of the comparison, as the command notes). The other misses stand in ``signoff/pending``.

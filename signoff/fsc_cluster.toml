@@ -50,3 +50,43 @@ name = "fsc_seq"
 lef = "$partition_views/fsc_seq.lef"
 gds = "build/fsc_seq/results/6_final.gds"
 lib = { slow = "$partition_views/fsc_seq_slow.lib", fast = "$partition_views/fsc_seq_fast.lib", typical = "$partition_views/fsc_seq_typical.lib" }
+
+# Scan flops, chains and the top's scan ports' logic are inserted after
+# synthesis by the project's scripts (flow/scan_swap.tcl, flow/scan_stitch.tcl)
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the project's own scripts"
+
+# The register ring's copy handshake in the top's ring node (Specification,
+# register ring), as in the partition: the request and acknowledge toggles
+# each enter a two-stage synchroniser, and the clk copy loads the holding
+# register only on the synchronised request.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "request and acknowledge toggles of the ring node's copy handshake, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_register[*].g_present.holding"]
+to = ["u_ring_node.g_register[*].copy"]
+reason = "held ring register values, loaded into the clk copy on the synchronised request only"
+
+# The two asynchronous resets, each into two-stage synchronisers of the
+# clock it releases (Specification, resets; Specification, top units:
+# fsc_reset_sync); in shift mode the chains only shift.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_core_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous core reset, released through its two-stage synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_sync.u_config_sync.first_stage", "u_reset_sync.u_ring_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous ring reset, released through two-stage synchronisers on clk (configuration) and ring_clk (ring)"

@@ -54,10 +54,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# Setup by sizing only, so that no new net crosses the routed layout, then
-# hold, which may use the kit's delay cells (barred with the other *xp*
+# Slew and load first (seq-route-3 left 51 pins over the 320 ps limit,
+# input port buffers' loads and hold cells' outputs), then setup and hold.
+# Every signal wire is routed again below, so setup repair may buffer too.
+# Hold repair may use the kit's delay cells (barred with the other *xp*
 # cells by the flow's dont-use list).
-repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin 0 -skip_last_gasp -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
@@ -81,7 +84,13 @@ foreach inst $locked {
 utl::info FLW 961 "ECO placement violations [check_placement -verbose]."
 
 # Nets whose pins changed or moved lose their wires, so that the detailed
-# router connects them afresh from the incremental global route.
+# router connects them afresh from the incremental global route. With only
+# those wires removed (seq-route-3's first ECO run), the router's count
+# went from no violation at 20% of its first iteration to 996,611 at 30%;
+# so every signal wire is removed (ECO_REROUTE = all, the default) and
+# the router rebuilds the layout from the global route's guides, which
+# stay those of the routed database except on the changed nets.
+# ECO_REROUTE = touched removes only the changed nets' wires.
 set changed 0
 set touched {}
 foreach inst [$block getInsts] {
@@ -97,17 +106,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+if {$reroute eq "all"} {
+  set rerouted [$block getNets]
+} elseif {$reroute eq "touched"} {
+  set rerouted [dict values $touched]
+} else {
+  error "ECO_REROUTE is '$reroute': all or touched."
+}
 set destroyed 0
-dict for {name net} $touched {
+foreach net $rerouted {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-utl::info FLW 962 "ECO: $changed new, moved or resized instances, [dict size $touched] nets rerouted, $destroyed wires removed."
-
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+utl::info FLW 962 "ECO: $changed new, moved or resized instances, [dict size $touched] nets changed, $destroyed wires removed."
 
 # Fill and decap again before routing, as in the flow's detailed route
 filler_placement $::env(FILL_CELLS)
