@@ -216,5 +216,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      -  
      - 15 (router, after 20 iterations)
      - 5,652
+   * - seq-eco-1
+     - fsc_seq
+     - 1a2be7f
+     - ECO on seq-route-3's routed database, routed again, final database and sign-off
+     - -13.7
+     - -251
+     - met (SS), -13.1 (FF)
+     -  
+     - 0 (router); patches lost in the written database
+     - 7,954
 
-Each run has its record beside this file, under the run's name.
+Each run has its record beside this file, under the run's name. ``signoff.csv`` holds the figures of each level's latest sign-off run, written by the sign-off command (``--record``): seq-eco-1 for the partition and cluster-route-4 for the top.

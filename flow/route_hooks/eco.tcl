@@ -145,7 +145,14 @@ if {![design_is_routed]} {
   error "ECO left unrouted nets."
 }
 
+# The database is written before the extraction below, which drops the
+# router's patch wires: in seq-eco-1, written after it, the partition lost
+# them, and sign-off read 13,687 M2 minimum-area and 6,789 corner-spacing
+# misses that the router had mended. The figures after the ECO are the
+# final stage's, on a fresh reading of the written database; the ones below
+# come from this session's timer, after repair, and are only a guide.
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
 extract_and_read 5_4_eco_after
 report_clock_tree 5_4_eco_after
 eco_paths after
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
