@@ -10,7 +10,7 @@ The picture (``flow/save_image.tcl`` at 0.2 um a pixel, halved) shows the four p
 Detailed route
 --------------
 
-The router ran alone on the machine, at 12 threads, and stopped after its 20 iterations (1 h 34 min, 28.7 GB at its peak). Its count of violations after each iteration::
+The router ran at 12 threads as the only routing job on the machine (the partition's scan shift and IR runs beside it), and stopped after its 20 iterations (1 h 34 min, 28.7 GB at its peak). Its count of violations after each iteration::
 
    iteration   0      1     2    3    4    5   6   7   8 to 10   11 to 14   15 to 19
    violations  10,579 1,394 708  124  102  98  67  64  55        23         15
@@ -108,7 +108,21 @@ The scan shift simulation of both levels' final netlists (the commands of ``make
 
 The top's 16 chains hold at most 482 flops, and the partitions' 96 at most 407.
 
-Sign-off's static drop, with the bump sources of ``signoff/fsc_cluster.sources.toml`` and the virus activity, reads VDD 2.21% (15.5 mV at ``clock_pad_138``, a clock pad buffer of the spine at (244.4, 213.3) um) against the top's 2.0%, and VSS within it. The project's own drop of the top (``make ir-drop-cluster``) was started and stopped while its virus simulation was being compiled, since it would not fit the machine's memory beside the partition's ECO; it has not run on the routed top.
+Sign-off's static drop, with the bump sources of ``signoff/fsc_cluster.sources.toml`` and the virus activity, reads VDD 2.21% (15.5 mV at ``clock_pad_138``, a clock pad buffer of the spine at (244.4, 213.3) um) against the top's 2.0%, and VSS within it. The project's own drop of the top (``make ir-drop-cluster``, later the same session, after a first start was stopped for memory beside the partition's ECO) on this run's final database, with seq-route-3's partition figures, at 1.25 times the virus power::
+
+   POWER fsc_cluster virus_mw=177.672 cells_mw=9.156 macros_mw=168.516 analysed_mw=222.090
+   IR fsc_cluster VDD spine worst_mv=109.662 worst_pct=15.666 at partition_clk_u_seq2 (170.6940, 112.3200)
+   IR fsc_cluster VSS spine worst_mv=103.313 worst_pct=14.759 at partition_clk_u_seq2 (170.6940, 112.5900)
+   IR fsc_cluster VDD u_seq0 worst_pct=5.077 (u_seq1 4.792, u_seq2 4.636, u_seq3 4.215)
+   IR fsc_cluster VSS u_seq0 worst_pct=4.751 (u_seq1 3.905, u_seq2 4.381, u_seq3 3.867)
+   IR VERDICT together VDD u_seq0 FAIL worst_pct=7.289 limit_pct=3.00   (the partitions 6.4 to 7.3%, VSS 6.1 to 7.0%)
+   IR VERDICT fsc_cluster FAIL
+
+The script reads a partition's abstract as one node drawing all its current at its M6 pins, so the figures at a partition are estimates; its worst spine figure, at the clock buffer beside ``u_seq2``'s east edge, is seven times sign-off's VDD 2.21% on the same database, and the cause of the difference was not examined. The script was given a copy of the database under another name, so its note that the database is placed only (it judges by the file name) is wrong for this run. The map (``make ir-maps``; VDD left, VSS right, red at each rail's worst):
+
+.. image:: cluster-route-4-ir.png
+
+Most of the spine stays below a third of the worst; the hot spot is the single point beside ``u_seq2``.
 
 Causes and next steps
 ---------------------

@@ -40,7 +40,7 @@ Figures come from the runs named in the last column, on the commit that each rec
 | Scan | chains of at most 500 flops, one clock each | `fsc_seq`: 24 chains of at most 407 flops; `fsc_cluster`: 16 chains of at most 482 flops; shift simulation passes every chain of the final netlists: the partition's 24 (9,430 flops) and all 112 through the top and its partitions (44,997 flops) | seq-route-3, cluster-route-4, `make scan-shift` |
 | I/O delays | quad 430 ps, lanes and shade 480 ps, texture 530 ps, ring 2.0 ns | in the constraints; early sign-off passes on both placed levels | seq-place-4, cluster-place-3 |
 | Clock insertion and skew | at most 595 ps (350 in a partition, 245 to the partition pins), skew at most 100 ps, 15 ps between link and port registers | missed, flat across the hierarchy on the final netlists: partition pins at 218 to 230 ps (met), insertion 648 ps with 417 ps inside a partition, skew 142 ps (slow) and 121 ps (fast), link skew 61 to 105 ps; `ring_clk` skew 92 ps (met) | cluster-route-4, `make clock-tree` |
-| Static IR drop | at most 3% per rail at 1.25 times virus power (0.4% partition, 2.0% top in the locked limits) | missed: `fsc_seq` routed VDD 2.21%, VSS 2.20% (`make ir-drop-seq`); in sign-off `fsc_seq` VSS 1.40%, VDD 0.98% and `fsc_cluster` VDD 2.21%, VSS within 2%; listed in `signoff/pending` | seq-route-3, cluster-route-4 |
+| Static IR drop | at most 3% per rail at 1.25 times virus power (0.4% partition, 2.0% top in the locked limits) | missed: `fsc_seq` routed VDD 2.21%, VSS 2.20%; `fsc_cluster` routed, the spine 15.7% (VDD) and 14.8% (VSS) at one clock buffer beside `u_seq2`, partitions with the top 6.1 to 7.3% (`make ir-drop`, estimates); in sign-off `fsc_seq` VSS 1.40%, VDD 0.98% and `fsc_cluster` VDD 2.21%, VSS within 2%; listed in `signoff/pending` | seq-route-3, cluster-route-4 |
 | Routing layers | partitions to M6, top to M7, M8 and M9 power | `fsc_seq` routed on M2 to M6, no router violation after 16 iterations, in its first route and after its ECO; the top routed on M2 to M7, 15 violations left after 20 iterations, all on M6 at two partition edges | seq-route-3, seq-eco-1, cluster-route-4 |
 | Mutants | 85% of 30, 70% of 20 in control | `fsc_seq` 30 of 30, control 17 of 20; `fsc_cluster` 27 of 30, control 17 of 20; survivors in `doc/verification.rst` | `make mutants`, commit 50f1a76 |
 | No unknown control output after reset | four-state simulation | `make xstate` passes; `make xstate-fault` fails as it must | `scripts/xstate.sh` |
