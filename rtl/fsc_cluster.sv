@@ -153,7 +153,7 @@ module fsc_cluster
 
   // Texture beats across the row channel
   logic                                     request_beat_valid;
-  logic                                     request_beat_ready;
+  logic                                     request_beat_ready_next;
   logic [WORD/2-1:0]                        request_beat_data;
   logic [CLUSTER_TEX_TAG_BITS-1:0]          request_beat_tag;
   logic                                     return_beat_valid;
@@ -277,7 +277,7 @@ module fsc_cluster
     .seq_ret_data       (seq_tex_ret_data),
     .seq_ret_tag        (seq_tex_ret_tag),
     .request_beat_valid (request_beat_valid),
-    .request_beat_ready (request_beat_ready),
+    .request_beat_ready_next (request_beat_ready_next),
     .request_beat_data  (request_beat_data),
     .request_beat_tag   (request_beat_tag),
     .return_beat_valid  (return_beat_valid),
@@ -292,7 +292,7 @@ module fsc_cluster
     .reset_n            (reset_n[TOP]),
     .scan_en            (scan_en),
     .request_beat_valid (request_beat_valid),
-    .request_beat_ready (request_beat_ready),
+    .request_beat_ready_next (request_beat_ready_next),
     .request_beat_data  (request_beat_data),
     .request_beat_tag   (request_beat_tag),
     .return_beat_valid  (return_beat_valid),

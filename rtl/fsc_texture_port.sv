@@ -14,7 +14,7 @@ module fsc_texture_port
   input  logic                               scan_en,
 
   input  logic                               request_beat_valid,
-  output logic                               request_beat_ready,
+  output logic                               request_beat_ready_next,
   input  logic [WORD/2-1:0]                  request_beat_data,
   input  logic [CLUSTER_TEX_TAG_BITS-1:0]    request_beat_tag,
 
@@ -38,6 +38,7 @@ module fsc_texture_port
 
   // Request beats
   logic              half_valid;
+  logic              request_beat_ready;
   logic [HALF-1:0]   half_data;
   logic              request_beat;
   logic              second_request_beat;
@@ -51,6 +52,10 @@ module fsc_texture_port
   assign half_valid_next = half_valid ? !second_request_beat : request_beat;
   assign request_valid_next = second_request_beat || tex_req_valid && !tex_req_ready;
 
+  // The router keeps a copy of the ready register at its own end of the link
+  // (fsc_texture_router), loaded from this next state.
+  assign request_beat_ready_next = !half_valid_next || !request_valid_next;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       half_valid <= 1'b0;
@@ -59,7 +64,7 @@ module fsc_texture_port
     end else begin
       half_valid <= half_valid_next;
       tex_req_valid <= request_valid_next;
-      request_beat_ready <= !half_valid_next || !request_valid_next;
+      request_beat_ready <= request_beat_ready_next;
     end
   end
 

@@ -26,7 +26,7 @@ module fsc_texture_router
   output logic [SEQUENCERS*TEX_TAG_BITS-1:0]    seq_ret_tag,
 
   output logic                                  request_beat_valid,
-  input  logic                                  request_beat_ready,
+  input  logic                                  request_beat_ready_next,
   output logic [WORD/2-1:0]                     request_beat_data,
   output logic [CLUSTER_TEX_TAG_BITS-1:0]       request_beat_tag,
 
@@ -90,6 +90,21 @@ module fsc_texture_router
   logic [1:0] beat_sequencer;
   logic [1:0] selected;
   logic       request_clk;
+
+  // The port's ready register stands at the east edge, and its fanout here is
+  // the request data registers' 128 enables at the row channel's mouth: from
+  // that one register the ready crossed the channel into the fanout and missed
+  // setup by 283 ps at the slow corner. The router loads its own copy from the
+  // port's next state, with the same reset, so the two always agree.
+  logic request_beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_beat_ready <= 1'b0;
+    end else begin
+      request_beat_ready <= request_beat_ready_next;
+    end
+  end
 
   assign advance = !request_beat_valid || request_beat_ready;
   assign finish = advance && request_beat_valid && !request_second;

@@ -23,6 +23,10 @@ The RTL is frozen at commit 50f1a76, which registers the lane results at the par
 
 A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
+Changes after the freeze:
+
+- The texture router keeps its own copy of the texture port's request ready register, loaded from the port's next state with the same reset (`fsc_texture_router`, `fsc_texture_port`). Reason: cluster-route-4's sign-off read setup -283 ps at SS from the port's ready register, at the east edge, into the router's 128 request data enables at the row channel's mouth (117 endpoints). `make bench` passes with the change (issue rate 805).
+
 ## Targets and results
 
 Figures come from the runs named in the last column, on the commit that each record gives.
