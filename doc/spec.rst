@@ -132,7 +132,7 @@ Unit                         Operation
 ``fsc_quad_distributor``     pairs and launches quads as above. It chooses from each partition's ``quad_ready`` sampled one cycle earlier, so a partition's ``quad_ready`` never depends on ``quad_valid``. Free slots are counted when beat 0 enters the link register, and beat 1 follows at least two cycles after beat 0. A store write is held until every group launched before it has ended; a quad waiting for its partner is launched as a half group first
 ``fsc_instruction_store``    four 256x64 macros. A store write writes four instructions, one a bank, in one cycle
 ``fsc_fetch_crossbar``       in cycle c sequencer p reads bank (c + p) mod 4. It sends each sequencer ``fetch_bank`` for the cycle in which a request of that cycle reaches the banks
-``fsc_texture_router``       round robin over the four request links, adding the sequencer to the tag. A return goes to the sequencer named in its tag. Between the router in the spine and the port registers at the east edge, requests and returns travel as two beats of 128 bits, so that both fit the row channel at under 70% of its tracks
+``fsc_texture_router``       round robin over the four request links, adding the sequencer to the tag. A return goes to the sequencer named in its tag. Between the router in the spine and the port registers at the east edge, requests and returns travel as two beats of 128 bits, so that both fit the row channel at under 70% of its tracks. The router keeps its own copy of the port's request ready register, loaded from the port's next state, since the ready drives the router's 128 request data enables
 ``fsc_texture_port``         the block's texture port registers, placed at the east end of the row channel, and the other end of the two-beat link
 ``fsc_output_router``        round robin over the four shaded links, adding the sequencer. The shaded port and each partition's texture request and shaded links take one transfer every two cycles, which keeps every pin on a flop with no spare entry. The workloads need about 0.18 texture transfers a cycle in all
 ``fsc_ring_node``            the top's ring node, holding the sequencer enable
