@@ -29,7 +29,7 @@ build/fsc_cluster/results/4_cts.odb: build/fsc_cluster/stamps/cts
 
 # Global route
 build/fsc_cluster/stamps/global_route: build/fsc_cluster/results/4_cts.odb flow-force
-	$(call stamp,$@,build/fsc_cluster/stamps/cts flow/fsc_cluster/routing_layers.tcl flow/route_hooks/global_route.tcl \
+	$(call stamp,$@,build/fsc_cluster/stamps/cts flow/fsc_cluster/routing_layers.tcl flow/fsc_cluster/global_route_repair.tcl flow/route_hooks/global_route.tcl \
 	  flow/route_hooks/clock_report.tcl,$(call cluster_route_settings,Global route,Detailed route))
 
 build/fsc_cluster/results/5_1_grt.odb: build/fsc_cluster/stamps/global_route

@@ -86,20 +86,26 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_FLOW_SDC = constraints/fsc_cluster.flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+# Leaves of at most 10 registers within 20 um: at the builder's defaults a
+# leaf buffer drove up to 20 link registers strung 60 to 75 um along the
+# spine from one end, and sign-off read 151 ps of clock slew at TT at 1,112
+# pins against 60 ps (cluster-route-4).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 
 # Global route. FastRoute put the north lane links on M3 and M5 over the
 # south partitions, where the abstract blocks every layer below M7, and
 # left 477,265 gcells of overflow (cluster-route-0); the 3-D router CUGR
-# assigns them to M7. Repair after global routing is left out, since
-# repair_design stopped on a net whose CUGR route missed one of its ten
-# pins (RSZ-0074, at a texture port flop).
+# assigns them to M7. The flow's repair after global routing is left out,
+# since repair_design stopped on a net whose CUGR route missed one of its
+# ten pins (RSZ-0074, at a texture port flop); the hook after global
+# routing repairs setup and hold on the routes' parasitics.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = flow/route_hooks/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
 # Detailed route. In cluster-route-3's first detailed route the router's
 # count fell from 10,579 to 102 in five iterations and to 10 by the 25th,

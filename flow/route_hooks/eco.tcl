@@ -59,11 +59,17 @@ global_route -start_incremental -allow_congestion
 # Every signal wire is routed again below, so setup repair may buffer too.
 # Hold repair may use the kit's delay cells (barred with the other *xp*
 # cells by the flow's dont-use list).
+# The margins here are wider than the flow's (0 and 5 ps): in seq-eco-1,
+# repaired to +0.03 ps of setup and +5 ps of hold, the routed result read
+# -13.7 ps of setup at SS and -13.1 ps of hold at FF, since the new nets
+# are timed by wire load models until they are routed (EST-0027).
+set eco_setup_margin 15
+set eco_hold_margin 20
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 10 -verbose
 set_dont_use $delay_cells
 
 # Legalize: only new and resized cells may move. Every other cell is
