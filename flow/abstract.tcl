@@ -18,4 +18,6 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER) \
 
 if {$::env(ABSTRACT_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+  source flow/abstract_outline.tcl
+  obstruct_whole_outline $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
 }

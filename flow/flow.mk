@@ -92,7 +92,7 @@ $(eval $(call level,fsc_seq,$(SEQ_RTL),flow/fsc_seq/pins.tcl flow/fsc_seq/macros
 SEQ_VIEWS = build/fsc_seq/views/fsc_seq.lef $(foreach corner,slow fast typical,build/fsc_seq/views/fsc_seq_$(corner).lib)
 
 build/fsc_seq/stamps/abstract: build/fsc_seq/results/3_place.odb flow-force
-	$(call stamp,$@,build/fsc_seq/stamps/place flow/abstract.tcl constraints/fsc_seq.model.sdc constraints/fsc_seq.flow.sdc constraints/fsc_seq.func.sdc,true)
+	$(call stamp,$@,build/fsc_seq/stamps/place flow/abstract.tcl flow/abstract_outline.tcl constraints/fsc_seq.model.sdc constraints/fsc_seq.flow.sdc constraints/fsc_seq.func.sdc,true)
 
 $(SEQ_VIEWS) &: build/fsc_seq/stamps/abstract
 	mkdir -p build/fsc_seq/views

@@ -69,7 +69,7 @@ $(SEQ_FINAL) &: build/fsc_seq/stamps/final
 SEQ_FINAL_VIEWS = build/fsc_seq/views_final/fsc_seq.lef $(foreach corner,slow fast typical,build/fsc_seq/views_final/fsc_seq_$(corner).lib)
 
 build/fsc_seq/stamps/views_final: build/fsc_seq/results/6_final.odb flow-force
-	$(call stamp,$@,build/fsc_seq/stamps/final flow/route_hooks/views.tcl constraints/fsc_seq.model.sdc constraints/fsc_seq.flow.sdc constraints/fsc_seq.func.sdc,true)
+	$(call stamp,$@,build/fsc_seq/stamps/final flow/route_hooks/views.tcl flow/abstract_outline.tcl constraints/fsc_seq.model.sdc constraints/fsc_seq.flow.sdc constraints/fsc_seq.func.sdc,true)
 
 $(SEQ_FINAL_VIEWS) &: build/fsc_seq/stamps/views_final
 	mkdir -p build/fsc_seq/views_final
@@ -90,7 +90,7 @@ views-seq-final: $(SEQ_FINAL_VIEWS)
 # sign-off reads the final views.
 SEQ_GRT_VIEWS = build/fsc_seq/views_grt/fsc_seq.lef $(foreach corner,slow fast typical,build/fsc_seq/views_grt/fsc_seq_$(corner).lib)
 
-$(SEQ_GRT_VIEWS) &: build/fsc_seq/results/5_1_grt.odb flow/route_hooks/views.tcl constraints/fsc_seq.model.sdc
+$(SEQ_GRT_VIEWS) &: build/fsc_seq/results/5_1_grt.odb flow/route_hooks/views.tcl flow/abstract_outline.tcl constraints/fsc_seq.model.sdc
 	mkdir -p build/fsc_seq/views_grt
 	$(foreach corner,slow fast typical,VIEWS_CORNER=$(corner) VIEWS_ODB=build/fsc_seq/results/5_1_grt.odb \
 	  VIEWS_SPEF= VIEWS_SDC=constraints/fsc_seq.model.sdc VIEWS_DIR=build/fsc_seq/views_grt \

@@ -26,4 +26,6 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEWS_CORNER) \
 
 if {$::env(VIEWS_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  source flow/abstract_outline.tcl
+  obstruct_whole_outline $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 }
