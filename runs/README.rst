@@ -226,5 +226,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      -  
      - 0 (router); patches lost in the written database
      - 7,954
+   * - seq-eco-2
+     - fsc_seq
+     - 7337bcd
+     - ECO on seq-route-3's routed database with 15 and 20 ps margins, routed again, final database and sign-off
+     - -34.3
+     - -1,225
+     - met (SS), -7.7 (FF)
+     -  
+     - 0 (router); routing and lvs pass
+     - 8,424
 
-Each run has its record beside this file, under the run's name. ``signoff.csv`` holds the figures of each level's latest sign-off run, written by the sign-off command (``--record``): seq-eco-1 for the partition and cluster-route-4 for the top.
+Each run has its record beside this file, under the run's name. ``signoff.csv`` holds the figures of each level's latest sign-off run, written by the sign-off command (``--record``): seq-eco-2 for the partition and cluster-route-4 for the top.
