@@ -79,7 +79,7 @@ Architecture findings
      - The lane and shaded port buffers have no rows in the 2 um gap under the south partitions and are placed 130 um north.
      - high
      - An 8 um strip of rows along the south edge holds every lane and shaded port buffer.
-     - top placement, sign-off electrical check (run cluster-route-4: the buffers sit in the strip, but electrical fails with 698 pins over the slew limit at SS, worst the lane port buffers' inputs at 1.56 ns, driven by the partition pins over up to 45 um with no repeater, so the finding is not yet closed)
+     - top placement, sign-off electrical check (runs cluster-route-4 and cluster-route-5: the buffers sit in the strip, but electrical fails, in cluster-route-4 with 698 pins over the slew limit at SS, worst the lane port buffers' inputs at 1.56 ns, and in cluster-route-5, with M7 free at global routing, with 428 pins, worst 1.10 ns, on the lane nets that global routing still sends along the row channel and the strip, so the finding is not yet closed)
    * - R14
      - Macro inputs need 58 ps of hold at FF against 36 to 45 ps of clock to output, which costs 3,200 to 8,100 delay cells per partition after the outline is frozen.
      - medium
@@ -89,7 +89,7 @@ Architecture findings
      - The top's link registers and a partition's port registers share only the clock trunk, so OCV on 285 ps of separate clock path leaves 5 to 15 ps of hold margin at FF.
      - medium
      - Link registers tap their partition's clock branch with skew to the port registers within 15 ps at SS and FF, and the partition keeps 5 ps of hold margin of its own.
-     - flat timing at FF across the hierarchy and the clock measure's link skew (run cluster-route-4, ``make flat-timing`` and ``make clock-tree`` on the final netlists: link skew 61 to 94 ps at SS and 80 to 105 ps at FF against 15 ps, and hold -34.5 ps at FF flat, so the finding is not yet closed)
+     - flat timing at FF across the hierarchy and the clock measure's link skew (runs cluster-route-4 and cluster-route-5, ``make flat-timing`` and ``make clock-tree`` on the final netlists: in cluster-route-5 link skew 60 to 94 ps at SS and 82 to 107 ps at FF against 15 ps, and hold -20.1 ps at FF flat, against 61 to 105 ps and -34.5 ps in cluster-route-4, so the finding is not yet closed)
    * - S1
      - Held. A ring reset alone returned the generation to 0 while the groups in flight went on. After any earlier core reset their lane results and texels carried a generation that was no longer current, were dropped, and the groups waited forever.
      - high

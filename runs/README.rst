@@ -236,5 +236,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      -  
      - 0 (router); routing and lvs pass
      - 8,424
+   * - cluster-route-5
+     - fsc_cluster
+     - 7337bcd
+     - again from synthesis to final database, GDS and sign-off; flat timing, the clock measure and scan shift
+     - -67.5 (-142 at the lane ports)
+     - -1,722
+     - -0.3 (SS), -14.4 (FF)
+     - 580 (wire, global route)
+     - 4 (router, after 20 iterations)
+     - 5,745
 
-Each run has its record beside this file, under the run's name. ``signoff.csv`` holds the figures of each level's latest sign-off run, written by the sign-off command (``--record``): seq-eco-2 for the partition and cluster-route-4 for the top.
+Each run has its record beside this file, under the run's name. ``signoff.csv`` holds the figures of each level's latest sign-off run, written by the sign-off command (``--record``): seq-eco-2 for the partition and cluster-route-5 for the top.

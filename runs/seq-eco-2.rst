@@ -5,6 +5,10 @@ seq-eco-2: the partition's ECO again, database written before extraction, wider 
 
 The make that ran the stage was stopped by mistake 40 minutes in, after a second make began to run the same stage from another target; the second run was stopped within a minute, before it wrote anything, and the first ECO process ran on to its end. Its copy to ``5_route.odb`` and ``do-5_route.sdc`` were then run by hand as the make recipe has them, and ``make final-seq views-seq-final`` built the final database, GDS and views. The stage's log was restored from the first run's output.
 
+.. image:: seq-eco-2.png
+
+The picture (``flow/save_image.tcl`` at 0.25 um a pixel) shows the final database: the four register banks in the north, the return queue column beside them, and the cells in grey.
+
 Repair on extracted parasitics
 ------------------------------
 

@@ -1,0 +1,62 @@
+cluster-route-5: the top again from synthesis, with the texture ready copy, M7 free at global route, smaller clock leaves and repair after global route
+=====================================================================================================================================================
+
+The top taken again from synthesis to GDS on the RTL of commit a146cc3 (the texture router's copy of the request ready register) and the flow of commit 7337bcd, then signed off. ``make place-cluster`` built synthesis, floorplan and placement on the partition's placed views (written again from seq-route-3's placement, ``build/fsc_seq/views``); the clock tree, global route, detailed route, final stage and GDS were started by ORFS's own targets with the flow's settings (``do-4_1_cts do-4_cts`` and ``do-5_1_grt`` at 6 threads, ``do-5_2_route do-5_3_fillcell`` at 12, then ``do-5_route.sdc``, ``do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report`` and ``do-gds`` at 6), since ``make cts-cluster`` would first have run the partition's ECO again, which was then running under another make. The tree and routing read the partition's final views of the day (seq-eco-1's at the tree and global route, seq-eco-2's from the final stage on), and the GDS is merged with seq-eco-2's partition.
+
+.. image:: cluster-route-5.png
+
+The picture (``flow/save_image.tcl`` at 0.2 um a pixel, halved) shows the four partitions as their abstracts, with the spine, the row channel and the instruction store's SRAMs between them.
+
+What changed against cluster-route-4, and why
+---------------------------------------------
+
+- RTL: the texture router keeps its own copy of the port's request ready register (sign-off read -283 ps from the port's register, at the east edge, into the router's 128 request data enables).
+- Global route (``flow/fsc_cluster/routing_layers.tcl``): M7 free and 10% held back on M5 and M3, against the platform's 25%. On cluster-route-4's own tree, global routing alone (the project's trial script, the same router and settings) counted the lane nets with 60 um or more of horizontal guides, and the wire overflow::
+
+     held back                                 lane nets running along   wire overflow
+     25% on M3, M5, M7 (cluster-route-4)       235 of 4,252              2,511
+     M7 0%, M5 and M3 10% (taken)               83                       320
+     M7 0%, M5 0%, M3 5%                        76                       321
+     M7, M5, M3, M4, M6 all 0%                  88                       170
+
+  On this run's tree, M3 at 0% and M2 at 10% gave 62 and 658, and M4 and M6 at 0% 70 and 187; neither was taken. The lane nets left run along the row channel's south side and the south strip, up to 270 um, at the partition pins and at the port buffers; M7 over the south partitions carries 10 to 15 of about 27 tracks in every 2 um, so the crowding lies at the two ends, not over the partitions. Not examined further in this run.
+- Clock tree: ``-sink_clustering_size 10 -sink_clustering_max_diameter 20``. cluster-route-4's leaf nets spanned up to 163 um, with their buffer at one end; on this tree 29 leaf nets span over 60 um, against 98.
+- After global route (``flow/fsc_cluster/global_route_repair.tcl``): setup repair, then hold repair at a 10 ps margin with the kit's delay cells, with only new and resized cells free to move, inside an incremental global route started before the first change. A first version started the incremental route after the repairs: its setup TNS at SS read -26.0 ns once routed again, against -1.4 ns when the setup repair ended, and a new full route in the same session left 110,969 of overflow and nets without guides (GRT-0076); neither was used.
+
+Clock tree and global route
+---------------------------
+
+::
+
+   CLOCK 4_cts clk slow registers=7229 insertion_min=547.5 mean=572.8 max=615.9 skew=68.4
+   TIMING 4_cts slow setup_wns=-12.2 setup_tns=-21.7 hold_wns=8.6 hold_tns=0.0
+   TIMING 4_cts fast setup_wns=191.1 setup_tns=0.0 hold_wns=1.5 hold_tns=0.0
+   CLOCK 5_1_grt clk slow registers=7229 insertion_min=542.4 mean=573.0 max=618.4 skew=76.0
+   TIMING 5_1_grt slow setup_wns=-379.9 setup_tns=-1453.0 hold_wns=16.5 hold_tns=0.0
+   TIMING 5_1_grt fast setup_wns=-199.0 setup_tns=-292.0 hold_wns=10.0 hold_tns=0.0
+   AREA 5_1_grt cells=33825 cell_area=5745 utilization=77.3
+
+cluster-route-2's tree and global route, which cluster-route-4 routed, read -159.8 ps of setup after the tree and -484.8 ps (TNS -23.1 ns) with hold -33.1 ps at global route. Here the setup repair after global routing found 74 endpoints (the lane output ports, whose nets the flow leaves untouched, at -380 ps) and left 14; the hold repair inserted 413 cells for 419 endpoints. Global routing's wire overflow was 580.
+
+Detailed route
+--------------
+
+At 12 threads, the only routing job on the machine (the partition's sign-off ran beside it), 1 h 37 min, 31.3 GB at its peak; it stopped after its 20 iterations::
+
+   iteration   0      1      2    3   4 to 7   8 to 14   15 to 18   19
+   violations  9,074  1,068  652  99  57 to 49 11 to 8   5          4
+
+(cluster-route-4: 10,579, 1,394, 708 and 124 after the first four, 15 at the end.) The 4 left lie at ``u_seq2``'s east edge (x = 169.14 um): shorts of ``seq_shade_data[51]`` and ``fetch_rsp_data[189]`` with the partition's abstract on M6, and two metal spacings of ``seq_shade_data[23]`` (M2) and ``[15]`` (M6).
+
+Final database
+--------------
+
+The flow's final report (each corner on its own extracted parasitics, the partition timed by seq-eco-2's final views)::
+
+   CLOCK 6_final clk slow registers=7229 insertion_min=495.4 mean=558.6 max=597.2 skew=101.8
+   CLOCK 6_final clk fast registers=7229 insertion_min=302.6 mean=344.8 max=379.6 skew=77.0
+   TIMING 6_final slow setup_wns=-134.3 setup_tns=-2037.7 hold_wns=-0.3 hold_tns=-0.3
+   TIMING 6_final fast setup_wns=6.6 setup_tns=0.0 hold_wns=-14.4 hold_tns=-97.2
+   AREA 6_final cells=33825 cell_area=5745 utilization=77.3
+
+Against cluster-route-4's final report (setup -352.1 ps, TNS -35,964 ps, hold -37.0 and -29.4 ps), setup TNS fell to a seventeenth. The worst setup endpoints are two lane output ports of ``u_seq0`` (``lane0_operand_data[46]`` -134 ps, ``[286]`` -119 ps), a lane result into ``u_seq1`` (-75 ps), and the output router's shaded data registers (-43 ps and less).
