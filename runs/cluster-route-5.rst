@@ -19,7 +19,7 @@ What changed against cluster-route-4, and why
      M7 0%, M5 0%, M3 5%                        76                       321
      M7, M5, M3, M4, M6 all 0%                  88                       170
 
-  On this run's tree, M3 at 0% and M2 at 10% gave 62 and 658, and M4 and M6 at 0% 70 and 187; neither was taken. The lane nets left run along the row channel's south side and the south strip, up to 270 um, at the partition pins and at the port buffers; M7 over the south partitions carries 10 to 15 of about 27 tracks in every 2 um, so the crowding lies at the two ends, not over the partitions. Not examined further in this run.
+  On this run's tree, M3 at 0% and M2 at 10% gave 62 and 658, and M4 and M6 at 0% 70 and 187; neither was taken. The lane nets left run along the row channel's south side and the south strip, up to 270 um, at the partition pins and at the port buffers; M7 over the south partitions carries 10 to 15 of about 27 tracks in every 2 um, so the crowding lies at the two ends, not over the partitions. At this run's global route 66 lane nets still run 60 um or more along the channel or the strip, and every one of their port buffers stands within 1 um of its partition pin in x (as do all 4,252 lane nets' buffers), so the detours are the global router's choice at the two ends, not the placement's. Not examined further in this run.
 - Clock tree: ``-sink_clustering_size 10 -sink_clustering_max_diameter 20``. cluster-route-4's leaf nets spanned up to 163 um, with their buffer at one end; on this tree 29 leaf nets span over 60 um, against 98.
 - After global route (``flow/fsc_cluster/global_route_repair.tcl``): setup repair, then hold repair at a 10 ps margin with the kit's delay cells, with only new and resized cells free to move, inside an incremental global route started before the first change. A first version started the incremental route after the repairs: its setup TNS at SS read -26.0 ns once routed again, against -1.4 ns when the setup repair ended, and a new full route in the same session left 110,969 of overflow and nets without guides (GRT-0076); neither was used.
 
@@ -60,3 +60,47 @@ The flow's final report (each corner on its own extracted parasitics, the partit
    AREA 6_final cells=33825 cell_area=5745 utilization=77.3
 
 Against cluster-route-4's final report (setup -352.1 ps, TNS -35,964 ps, hold -37.0 and -29.4 ps), setup TNS fell to a seventeenth. The worst setup endpoints are two lane output ports of ``u_seq0`` (``lane0_operand_data[46]`` -134 ps, ``[286]`` -119 ps), a lane result into ``u_seq1`` (-75 ps), and the output router's shaded data registers (-43 ps and less).
+
+Sign-off
+--------
+
+``signoff run signoff/fsc_cluster.toml --record`` (8 jobs, both modes, every check; 75 minutes) on the final database and GDS of this run, with seq-eco-2's final views and GDS of the partition. Verdicts as printed (``build/signoff/fsc_cluster``)::
+
+   PASS  lock, placement, size, structure, design, equiv, crossings, parasitics, corners, bench, grid,
+         coverage, power, gatesim, rtl, exceptions, constrained, sdc, mutants, goals
+   N/A   frozen, rebuilt, antenna (the kit has no antenna rules), faults; record (14 figures written to runs/signoff.csv)
+   OPEN  slack        setup -67.5 ps (func, SS, lane1_result_data[15] into u_seq1; 93 endpoints, 1.72 ns in all);
+                      output setup -142 ps (SS, u_seq0's lane_operand_data[46]; 7 ports), -58 ps (TT, 2);
+                      hold -0.3 ps (SS, 1), -3.1 ps (TT, 5), -14.4 ps (FF, 51 endpoints), both modes
+   OPEN  electrical   428 pins over the 320 ps slew limit at SS (worst output2160/A 1.10 ns, a lane port buffer's
+                      input), 314 at TT, 203 at FF; no load over its limit
+   OPEN  clocks       clock slew at TT 168.0 ps against 60 ps at 390 of 7,278 pins; port skew passes
+   OPEN  routing      2 shorts and 2 metal spacings at u_seq2's east edge (the router's 4)
+   OPEN  lvs          2 shorts: net2261 to the inside of u_seq2, net7397 to the inside of u_seq3
+   OPEN  macros       lef/fsc_seq: 10 differences between the final views' LEF and the placed views' LEF
+                      that the layout was made with (obstructions to y = 155.219 um against 155.003 um)
+   OPEN  ir           VDD 7.80%, VSS 7.35% against 2.0%, at the partitions' nodes (u_seq0 at its centre)
+   OPEN  levels       the partition's own report says FAIL
+   FAIL  drc          only "nothing fails under the pending row fsc_cluster:drc: remove the row"; the deck ran
+                      on 300 of 1,496 windows, and 175,501 markers in 20 rules that stock blocks break too are not judged
+   SIGNOFF FAIL fsc_cluster (not signed off): 20 passed; failed: drc; open: macros, routing, ir, lvs, slack,
+                clocks, electrical, levels
+
+The drc row is removed. The two LVS shorts lie where the top's wires enter the sliver between the placed abstract's obstructions (to y = 155.003 um) and the partition's outline (155.25 um) at the north edges of the south partitions, which face the row channel; the partition's routed metal reaches 155.219 um there. The abstracts of both kinds now block the whole outline (commit 8d80e7a), which the next top run uses. The IR figure is new: cluster-route-4's run read VDD 2.21% at a spine cell and listed no partition node; here the partitions appear as one node each at their centre (54.6 mV on u_seq0), and the top's own cells read 2.5% at worst on VDD. The cause of the difference between the two runs was not examined.
+
+The project's own measures
+--------------------------
+
+``scripts/flat_timing.tcl`` and ``scripts/clock_tree.tcl`` (the commands of ``make flat-timing`` and ``make clock-tree``, run directly) on both levels' final netlists and parasitics (``build/measure``)::
+
+   FLAT slow setup wns=-0.2640 tns=-7.1179 violations=536
+   FLAT slow setup path=1 slack=-0.2640 start=lane1_result_data[15] end=u_seq1/u_writeback/lane_data_q[15]$_DFF_P_/D
+   FLAT slow hold wns=-0.0078 tns=-0.0078 violations=1
+   FLAT fast hold wns=-0.0201 tns=-0.1790 violations=32
+   CLOCK slow clk all insertion=0.6596 skew=0.1480; u_seq0 pin=0.2228 inside=0.4168; links 0.0604 to 0.0935
+   CLOCK fast clk all insertion=0.4387 skew=0.1293; links 0.0815 to 0.1065
+   CLOCK slow ring_clk all skew=0.0787
+
+Against cluster-route-4 with seq-eco-1's partition: setup from -407 ps (768 endpoints) to -264 ps (536), hold from -43.3 ps (SS) and -34.5 ps (FF, 119) to -7.8 ps (1) and -20.1 ps (32); the clock figures are those of the partition's tree and about as before.
+
+``make scan-shift`` on the final databases (copies, so that make's stamps leave the route stages alone): ``SCAN VERDICT PASS 24 chains, 9430 flops, 878 shift cycles`` for the partition and ``SCAN VERDICT PASS 112 chains, 44998 flops, 1028 shift cycles`` through the top and its four partitions.
