@@ -86,7 +86,7 @@ Sign-off
    SIGNOFF FAIL fsc_cluster (not signed off): 20 passed; failed: drc; open: macros, routing, ir, lvs, slack,
                 clocks, electrical, levels
 
-The drc row is removed. The two LVS shorts lie where the top's wires enter the sliver between the placed abstract's obstructions (to y = 155.003 um) and the partition's outline (155.25 um) at the north edges of the south partitions, which face the row channel; the partition's routed metal reaches 155.219 um there. The abstracts of both kinds now block the whole outline (commit 8d80e7a), which the next top run uses. The IR figure is new: cluster-route-4's run read VDD 2.21% at a spine cell and listed no partition node; here the partitions appear as one node each at their centre (54.6 mV on u_seq0), and the top's own cells read 2.5% at worst on VDD. The cause of the difference between the two runs was not examined.
+The drc row is removed. The two LVS shorts lie in the sliver between the placed abstract's obstructions (to y = 155.003 um in the partition, 163.067 um in the die) and the partition's outline (163.314 um) along the north edges of the south partitions, which face the row channel, where the partition's routed metal reaches 163.283 um: ``net2261`` (``u_seq0``'s ``lane_operand_data[561]`` to its port buffer) runs 90 um on M4 at y = 163.26 um over ``u_seq2``, and ``net7397`` (a repeater's net) 86 um on M4 at y = 163.26 and 163.164 um over ``u_seq3``. The abstracts of both kinds now block the whole outline (commit 8d80e7a), which the next top run uses. The IR figure is new: cluster-route-4's run read VDD 2.21% at a spine cell and listed no partition node; here the partitions appear as one node each at their centre (54.6 mV on u_seq0), and the top's own cells read 2.5% at worst on VDD. The cause of the difference between the two runs was not examined.
 
 The project's own measures
 --------------------------
