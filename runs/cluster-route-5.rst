@@ -104,3 +104,5 @@ The project's own measures
 Against cluster-route-4 with seq-eco-1's partition: setup from -407 ps (768 endpoints) to -264 ps (536), hold from -43.3 ps (SS) and -34.5 ps (FF, 119) to -7.8 ps (1) and -20.1 ps (32); the clock figures are those of the partition's tree and about as before.
 
 ``make scan-shift`` on the final databases (copies, so that make's stamps leave the route stages alone): ``SCAN VERDICT PASS 24 chains, 9430 flops, 878 shift cycles`` for the partition and ``SCAN VERDICT PASS 112 chains, 44998 flops, 1028 shift cycles`` through the top and its four partitions.
+
+``make ir-drop-cluster`` on copies of both final databases (its note "placed only" is wrong here: the script prints it whenever the file is not named ``6_final.odb``): spine VDD 15.84% and VSS 14.76% at ``partition_clk_u_seq2`` beside ``u_seq2``'s east edge, the partitions' nodes 4.3 to 5.1% (VDD), and with the partition's own drop 6.9 to 7.3% (VDD) against 3%; as in cluster-route-4 (15.7% and 6.1 to 7.3%).
