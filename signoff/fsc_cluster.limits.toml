@@ -75,3 +75,9 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_min_issue_permille"
 min = 750                          # 0.75 issues per cycle on every sequencer, at 12 and at 16 groups
+
+# Outline at RTL freeze: partitions at 54% utilization, 2x2 with the spine,
+# row channel and edge strips (438.32 x 332.64 um)
+[[goal]]
+figure = "die_area_um2"
+max = 146000

@@ -33,3 +33,8 @@ mode = "func"
 workload = "test=virus"
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline at RTL freeze: 54% utilization (167.13 x 155.25 um)
+[[goal]]
+figure = "die_area_um2"
+max = 26000
