@@ -6,26 +6,36 @@ The top-level testbench (``tb/``) drives the cluster from its ports and checks e
 Mutants and coverage
 --------------------
 
-The figures below come from ``make mutants coverage`` (``signoff run --only lock,design,bench,mutants`` at both levels, then ``coverage`` at the top) on commit 50f1a76, which registers the lane results at the partition's edge.
+The mutant figures come from ``signoff run signoff/fsc_cluster.toml --only lock,design,bench,mutants -j 3`` and the same command for ``fsc_seq`` (the commands of ``make mutants``), and the coverage figure from ``signoff run signoff/fsc_cluster.toml --only lock,design,bench,coverage -j 3``, all on commit 71a6eac.
 
-=================== ====================== ==================== ================
-Level               Mutants caught         Control mutants      Coverage
-=================== ====================== ==================== ================
-``fsc_cluster``     27 of 30 (90%)         17 of 20 (85%)       100% of 650 lines, 100% of 257 branches
-``fsc_seq``         30 of 30               17 of 20 (85%)
-=================== ====================== ==================== ================
+=============== ============== =============== =======================================
+Level           Mutants caught Control mutants Coverage
+=============== ============== =============== =======================================
+``fsc_cluster`` 28 of 30 (93%) 18 of 20 (90%)  100% of 664 lines, 100% of 261 branches
+``fsc_seq``     30 of 30       17 of 20 (85%)
+=============== ============== =============== =======================================
+
+With three threads the top's mutant run took 9 min (bench 88 s, mutants 545 s) and the partition's 2.5 min (bench 73 s, mutants 151 s).
 
 Three directed additions killed survivors of the earlier bench. ``+test=program_write`` now enables one sequencer at a time and sends a store write over a program that its groups still run, which catches a distributor that checks one outstanding count twice. ``+test=conflicts`` pairs r4 of bank 0 with a register of each other bank, so that one group clears two scoreboard bits in one cycle. Every run also checks that a group waiting for texels issues nothing between its texture request at the port and the return of its texels.
 
-The survivors that remain change nothing at a port:
-
-* A bank's clock gate kept open (``access_q`` or the gate's activity term stuck at 1) lets the macro read while idle. Nothing samples those reads.
-* An idle slot's clock stopped although the ring permits it (the ``!slot_permit`` term stuck at 0, or the core copy of a permit bit stuck at 1). Every slot register is loaded again at launch, and the ring reads back the ring-clock register, not the copy.
-* A clock gate's scan test enable stuck at 0 matters only with ``scan_en`` high, which functional mode forbids. The scan shift simulation of the netlist is where it shows.
-* The return queue's bypass turned off delays texels by two cycles. The specification sets no return latency, so no test may require it.
-* In the partition, the reset term of a write-buffer entry's gate (those flops have no reset value and are loaded before use), and the lane operand fields that load every cycle while ``lane_operand_valid`` is low, where the specification leaves them free. One such survivor has ``l_generation`` loaded in every cycle rather than with the last operand. The generation changes only in the first cycle of a core reset, which also clears ``l_valid``, so the field differs only while ``lane_operand_valid`` is low.
-
 Two of the new checks reach their cases by chance rather than by construction. The paired-write phases and the grouped texture returns hit their target in nearly every slot, but a few slots per sequencer can go without a pair.
+
+Seven mutants survive, four at the top and three in the partition. None of them changes a port in any cycle, so no test at the ports can catch them:
+
+=== ========= ==================================================================== ==================================================================================================================================================================================================
+No. Level     Change                                                               Why no port sees it
+=== ========= ==================================================================== ==================================================================================================================================================================================================
+6   top       ``access_q`` of bank 2 in ``u_seq2`` stuck at 1                      The bank's gate stays open and the macro reads its row in every idle cycle. The operand registers take the macro's output only in the cycle after a scheduled read, so the extra reads go nowhere.
+105 top       activity term of bank 2's gate enable in ``u_seq1`` stuck at 1       The gate stays open, but the macro's enable still follows the access, and the row register that now loads in idle cycles is loaded again with every access.
+7   top       cleared-permit term of slot 1's gate enable in ``u_seq3`` stuck at 0 An idle slot's clock stops although the ring has cleared its permit. A launch loads every slot register again, and no state of an idle slot reaches a port.
+102 top       return queue bypass in ``u_seq3`` turned off                         Texels take the path through the register files, two cycles longer. The specification sets no return latency, so no test may require one.
+93  partition reset term of entry 3's gate in bank 3's write buffer stuck at 0     The entry's flops have no reset value, and an entry is always loaded before it is read.
+95  partition the same term in bank 2's write buffer                               As for 93.
+103 partition ``l_generation`` loaded in every cycle, not with the last operand    The generation changes only in the first cycle of a core reset, which also clears ``l_valid``, so the field differs only while ``lane_operand_valid`` is low, where the lane fields are free.
+=== ========= ==================================================================== ==================================================================================================================================================================================================
+
+Five of them break a rule that the Specification states only for internal nets: a slot or bank gate is enabled by the unit's activity, the reset or a cleared permit, and every gate's enable includes its domain's reset (Specification, Clock gating and the ring, and Resets). An assertion on those enables would catch mutants 6, 7, 93, 95 and 105. The sign-off's design check does not let the bench reach inside the design (its ``bench/inside`` item), so the bench has no such assertion and these five stay as survivors. Two more mutants of this kind are set aside by the sign-off command rather than counted: a gate's scan test enable stuck at 0, which shows only with ``scan_en`` high, and the ``clk`` copy of a slot permit bit stuck at 1.
 
 Four-state reset check
 ----------------------

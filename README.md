@@ -46,9 +46,9 @@ Figures come from the runs named in the last column, on the commit that each rec
 | Clock insertion and skew | at most 595 ps (350 in a partition, 245 to the partition pins), skew at most 100 ps, 15 ps between link and port registers | missed, flat across the hierarchy on the final netlists: partition pins at 221 to 228 ps (met), insertion 660 ps with 417 ps inside a partition, skew 148 ps (slow) and 129 ps (fast), link skew 60 to 94 ps (slow) and 82 to 107 ps (fast); `ring_clk` skew 79 ps (met) | cluster-route-5, `make clock-tree` |
 | Static IR drop | at most 3% per rail at 1.25 times virus power (0.4% partition, 2.0% top in the locked limits) | missed: `fsc_seq` routed VDD 2.21%, VSS 2.20%; `fsc_cluster` routed (cluster-route-4), the spine 15.7% (VDD) and 14.8% (VSS) at one clock buffer beside `u_seq2`, partitions with the top 6.1 to 7.3% (`make ir-drop`, estimates); in sign-off `fsc_seq` VSS 1.41%, VDD 0.98%, and `fsc_cluster` VDD 7.80%, VSS 7.35% at the partitions' nodes, 2.5% at the top's own cells; listed in `signoff/pending` | seq-route-3, cluster-route-4, seq-eco-2, cluster-route-5 |
 | Routing layers | partitions to M6, top to M7, M8 and M9 power | `fsc_seq` routed on M2 to M6, no router violation, in its first route and after each ECO; the top routed on M2 to M7, 4 violations left after 20 iterations at one partition edge (15 in cluster-route-4) | seq-route-3, seq-eco-2, cluster-route-5 |
-| Mutants | 85% of 30, 70% of 20 in control | `fsc_seq` 30 of 30, control 17 of 20; `fsc_cluster` 27 of 30, control 17 of 20; survivors in `doc/verification.rst` | `make mutants`, commit 50f1a76 |
+| Mutants | 85% of 30, 70% of 20 in control | `fsc_seq` 30 of 30, control 17 of 20; `fsc_cluster` 28 of 30, control 18 of 20; the seven survivors and why no port shows them in `doc/verification.rst` | `make mutants`, commit 71a6eac |
 | No unknown control output after reset | four-state simulation | `make xstate` passes; `make xstate-fault` fails as it must | `scripts/xstate.sh` |
-| Coverage | 90% of lines and branches | 100% and 100%, in CI | `make coverage`, commit 50f1a76 |
+| Coverage | 90% of lines and branches | 100% of 664 lines and 100% of 261 branches, in CI | `make coverage`, commit 71a6eac |
 
 What is open: the partition's setup, hold and slew after routing (two ECO rounds on the routed database, `flow/route_hooks/eco.tcl`, have left -13.7 or -34.3 ps of setup and -13.1 or -7.7 ps of hold at FF, the second with 5,192 hold cells; the next round is to repair the few endpoints left on the routed result's own parasitics, not to widen the margins), its clock tree (417 ps from its pin against 350 ps, skew of 123 ps, and the latest registers behind the write buffers' entry gates), port registers balanced to the tree's mean, the grid change for the IR drop at both levels (seq-ir-1), and at the top: the lane nets that global routing still sends along the row channel and the south strip (the last output setup and slew misses), a new top run on the whole-outline abstracts (the macros and LVS misses), the leaf clock nets still over the slew limit, the 4 router violations at `u_seq2`'s east edge, and the link registers' skew across the partition edges (60 to 107 ps against 15 ps). No level has been signed off.
 
