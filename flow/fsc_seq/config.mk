@@ -45,6 +45,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pad_port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
 # Scan: chain 0 holds the ring_clk flops, chains 1 to 23 the clk flops

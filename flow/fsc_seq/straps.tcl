@@ -3,7 +3,7 @@
 # width, spacing within a VSS and VDD pair, pitch of the pairs, and the
 # offset of the first strap's centre from the core's edge, in microns.
 set ::straps {
-  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 }
 

@@ -72,6 +72,11 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 10 -verbose
 set_dont_use $delay_cells
 
+# Slew and load again: a delay cell that hold repair puts ahead of a large
+# fanout breaks the slew limit behind it (seq-eco-2 left 119 pins, worst
+# 559 ps behind one repair buffer's 27.8 fF net)
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
 # Legalize: only new and resized cells may move. Every other cell is
 # locked around the placer and placed again after it.
 set locked {}
