@@ -8,7 +8,7 @@ The design is implemented in ASAP7 at 937.5 MHz (1.0667 ns). Each of the four se
 Size
 ----
 
-Any number of groups in flight from 12 to 16 per sequencer is accepted, and ``GROUPS`` was set to the value whose partition comes nearest the estimate of 24,000 cells. Mapped to ASAP7 (LVT, slow corner, Yosys and ABC with the kit's Liberty, before scan and repair), the partition gave 39,220 cells and 9,639 flops at 16 groups and 36,317 cells and 9,165 flops at 12, so ``GROUPS`` is 12. Both are well above the estimate. The four write buffers alone hold 4,208 flops, and the partition's area is dominated by its eight macros, so its outline changes little between the two. The bench measures 812 per mille at 12 groups, against 884 at 16 with the same RTL.
+Any number of groups in flight from 12 to 16 per sequencer is accepted, and ``GROUPS`` was set to the value whose partition comes nearest the estimate of 24,000 cells. Mapped to ASAP7 (LVT, slow corner, Yosys and ABC with the kit's Liberty, before scan and repair), the partition gave 39,220 cells and 9,639 flops at 16 groups and 36,317 cells and 9,165 flops at 12, so ``GROUPS`` is 12. Both are well above the estimate. The four write buffers alone hold 4,208 flops, and the partition's area is dominated by its eight macros, so its outline changes little between the two. With the lane result register described below, the bench measures 805 per mille at 12 groups and 902 at 16, from the same RTL with only ``GROUPS`` changed in a build copy of the package (``make throughput-groups``, see the Workloads document).
 
 Levels and clocks
 -----------------

@@ -85,7 +85,7 @@ endef
 
 # Partition fsc_seq
 SEQ_RTL ?= $(call design_files,fsc_seq)
-$(eval $(call level,fsc_seq,$(SEQ_RTL),flow/fsc_seq/pins.tcl flow/fsc_seq/macros.tcl flow/fsc_seq/pdn.tcl flow/fsc_seq/straps.tcl))
+$(eval $(call level,fsc_seq,$(SEQ_RTL),flow/fsc_seq/pins.tcl flow/fsc_seq/macros.tcl flow/fsc_seq/pdn.tcl flow/fsc_seq/straps.tcl,flow/fsc_seq/pad_port_buffers.tcl))
 
 # Abstract of the placed partition for the top: LEF, and Liberty of each
 # corner in a session of its own, from constraints without driving cells
@@ -158,3 +158,5 @@ build/%/reports/routed.png: build/%/results/6_final.odb flow/save_image.tcl flow
 -include flow/cluster_route.mk
 -include flow/measure.mk
 -include flow/power.mk
+-include flow/handoff.mk
+-include flow/workloads.mk
