@@ -167,7 +167,7 @@ lappend branches [list free $top {} $free_registers]
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set tolerance 10.0
 set target [mean_arrival [all_registers -clock clk -clock_pins -edge_triggered]]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set changes 0
   set earliest 0.0
   set latest 0.0
@@ -367,6 +367,48 @@ for {set round 1} {$round <= 3} {incr round} {
     utl::info FLW 702 [format "macro clock round %d: worst miss %.1f ps" $round $worst]
   }
 }
+detailed_placement
+estimate_parasitics -placement
+
+# Registers behind a gate that was moved up the tree for its SRAM go along
+# with it, about 40 ps ahead of the mean (the bank row registers, port
+# registers of sign-off's skew check). They get pad buffers on their own
+# leaf nets, which the SRAM's tap doesn't share.
+set padded_registers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_output [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == output"]
+  lassign [branch_loads [get_nets -of_objects $gate_output]] registers
+  set registers [lmap pin $registers {
+    expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}
+  }]
+  if {![llength $registers]} {
+    continue
+  }
+  set offset [expr {[mean_arrival $registers] - $target}]
+  if {$offset >= -$tolerance} {
+    continue
+  }
+  set leaves {}
+  foreach pin $registers {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+  }
+  dict for {name loads} $leaves {
+    set db_net [[lindex $loads 0] getNet]
+    for {set pads [expr {max(1, round(-$offset / 20.0))}]} {$pads > 0} {incr pads -1} {
+      set db_net [insert_clock_buffer $pad_master $db_net $loads]
+    }
+    incr padded_registers [llength $loads]
+  }
+  utl::info FLW 705 [format "registers of %s padded, %.1f ps ahead of the mean" [$inst getName] [expr {-$offset}]]
+}
+if {$padded_registers} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+source [file join [file dirname [info script]] scan_reorder.tcl]
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree
