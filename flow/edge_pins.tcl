@@ -54,12 +54,29 @@ proc strap_keepouts {block layer_name} {
   return $keepouts
 }
 
+# The level above's straps over this block, from the die's origin
+proc overhead_keepouts {block layer_name} {
+  if {![info exists ::overhead_straps] || ![dict exists $::overhead_straps $layer_name]} {
+    return {}
+  }
+  dict with ::overhead_straps $layer_name {}
+  set extent [[$block getDieArea] xMax]
+  set keepouts {}
+  for {set start [expr {round(1000 * ($from - $clearance))}]} {$start < $extent} {incr start [expr {round(1000 * $pitch)}]} {
+    lappend keepouts [list $start [expr {$start + round(1000 * ($to - $from + 2 * $clearance))}]]
+  }
+  return $keepouts
+}
+
 # Tracks of a layer across an edge, in database units, from and to in
 # microns, without those that a strap keeps
 proc free_tracks {block layer_name edge from to} {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set tracks [[$block findTrackGrid $layer] [expr {$edge in {left right} ? "getGridY" : "getGridX"}]]
   set keepouts [strap_keepouts $block $layer_name]
+  if {$edge in {top bottom}} {
+    lappend keepouts {*}[overhead_keepouts $block $layer_name]
+  }
   set free {}
   foreach track $tracks {
     if {$track < 1000 * $from || $track > 1000 * $to} {
