@@ -62,9 +62,13 @@ global_route -start_incremental -allow_congestion
 # The margins here are wider than the flow's (0 and 5 ps): in seq-eco-1,
 # repaired to +0.03 ps of setup and +5 ps of hold, the routed result read
 # -13.7 ps of setup at SS and -13.1 ps of hold at FF, since the new nets
-# are timed by wire load models until they are routed (EST-0027).
+# are timed by wire load models until they are routed (EST-0027), and
+# every other net is routed again. The hold margin stays at 10 ps: most
+# scan shift paths stand 15 to 20 ps above zero at FF, and on seq-route-4's
+# routed database 8,855 endpoints were under 20 ps (RSZ-0060 after 5,746
+# cells), 827 under 10 ps and 185 under zero.
 set eco_setup_margin 15
-set eco_hold_margin 20
+set eco_hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
