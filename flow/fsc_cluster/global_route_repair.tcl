@@ -31,6 +31,83 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
 set_dont_use $delay_cells
 
+# Hold at the partitions' lane inputs. A lane link and its port buffer are
+# do-not-touch (port_buffers.tcl), so the repair above cannot reach them:
+# at cluster-route-6's first global route, 250 of the 254 endpoints under
+# 10 ps at FF were lane inputs of the south partitions, whose links are
+# short (worst -18.6 ps). A delay cell goes on the port's side of the
+# buffer, outside the link, in up to three rounds, where setup at SS has
+# 40 ps to spare.
+set lane_hold_cells 0
+set lane_hold_new {}
+estimate_parasitics -global_routing
+for {set round 1} {$round <= 3} {incr round} {
+  set inserted 0
+
+  # Path objects do not outlive a netlist change, so the endpoints are
+  # listed before the first insertion
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 -endpoint_path_count 1 -slack_max 10] {
+    set endpoint [get_property $path endpoint]
+    if {[regexp {^u_seq[0-3]/lane_} [get_full_name $endpoint]]} {
+      lappend endpoints [list [get_full_name $endpoint] [get_property $path slack]]
+    }
+  }
+  set candidates {}
+  foreach entry $endpoints {
+    lassign $entry name slack
+    set setup [lindex [find_timing_paths -to [get_pins $name] -path_delay max -scenes slow] 0]
+    if {$setup ne "" && [get_property $setup slack] >= 40} {
+      lappend candidates [list [sta::sta_to_db_pin [get_pins $name]] $slack]
+    }
+  }
+  foreach entry $candidates {
+    lassign $entry endpoint slack
+    set buffer ""
+    foreach term [[$endpoint getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set buffer [$term getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set need [expr {10 - $slack}]
+    set master [expr {$need < 8 ? "HB1xp67_ASAP7_75t_L" : $need < 16 ? "HB2xp67_ASAP7_75t_L" : $need < 24 ? "HB3xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L"}]
+    set port_net [[$buffer findITerm A] getNet]
+    set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] "lane_hold_[incr lane_hold_cells]"]
+    set delay_net [odb::dbNet_create [ord::get_db_block] "[$cell getName]_net"]
+    $cell setLocation {*}[$buffer getLocation]
+    $cell setPlacementStatus PLACED
+    $buffer setDoNotTouch 0
+    $port_net setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $delay_net
+    foreach term [$cell getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $port_net
+      } elseif {[$term isOutputSignal]} {
+        $term connect $delay_net
+      }
+    }
+    $port_net setDoNotTouch 1
+    lappend lane_hold_new $cell $delay_net $buffer
+    incr inserted
+  }
+  global_connect
+  foreach {cell net buffer} $lane_hold_new {
+    $cell setDoNotTouch 1
+    $net setDoNotTouch 1
+    $buffer setDoNotTouch 1
+  }
+  set lane_hold_new {}
+  estimate_parasitics -global_routing
+  utl::info FLW 975 "lane input hold round $round: $inserted delay cells"
+  if {!$inserted} {
+    break
+  }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,0 +1,33 @@
+cluster-route-6: the top on the whole-outline abstracts, with the lane pins clear of the M7 straps and delay cells at the lane inputs
+===================================================================================================================================
+
+The top taken from synthesis to its final database on the partition of seq-route-4, with ``make place-cluster``, ``make cts-cluster`` and ``make global-route-cluster`` and then ``make final-cluster``. The tree and global route were first run on the globally routed partition's views (``ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt``) to judge the lane links, and again on the final views for the routed result. Both kinds of partition abstract now block the whole outline (``flow/abstract_outline.tcl``), so the placed, globally routed and final LEFs of the partition are the same file but for its header.
+
+Lane links
+----------
+
+A lane link joins a partition pin and its port buffer, which stand within a micron of each other in x, so any horizontal run is a detour. ``scripts/lane_detours.tcl`` sums the horizontal length of each link's global route guides. On the first global route of this run (the partition's first pass, whose lane pins took every free M5 track)::
+
+   DETOUR net1852              u_seq0   lane_operand_data[193]           299.8 um
+   DETOUR net1939              u_seq0   lane_operand_data[271]           277.0 um
+   DETOURS guides links=4252 over_60_um=94 horizontal_um=13629
+
+The worst one leaves its pin at x = 35.82 um in the row channel on M4, runs 144 um east to the spine, goes down the spine on M5 and M7 and comes back 150 um west along the south strip on M6. M7 over the south partitions was not short of tracks (about 65 guides in every 10 um against about 110 tracks), but the pin stood under one of the top's M7 strap pairs (35.3 to 35.9 um), so the link could not rise to M7 where it left the partition. Counted over all links::
+
+   links with the pin within 0.4 um of an M7 strap pair   730, of which 76 detour (10.4%)
+   the others                                             3,522, of which 18 detour (0.5%)
+
+The fix puts the strap pairs at the same place over both orientations of the partition (offset 4.983 um, 2.927 to 4.143 um from the partition's origin every 10.8 um), and the partition keeps its lane pins 0.2 um clear of them (seq-route-4). With the new pins, on the same flow::
+
+   DETOURS guides links=4252 over_60_um=33 horizontal_um=4716
+   TIMING 5_1_grt slow setup_wns=-55.2 setup_tns=-200.4 hold_wns=19.2 hold_tns=0.0
+
+against setup -246.1 ps (TNS -1.37 ns) on the first. The 33 links left are clear of the straps; 20 of them belong to ``u_seq1`` at x = 360 to 368 um and run east along the strip to the die's east strip and back along the channel on M3 to M5, without M7. Their cause is not yet found.
+
+Hold at the lane inputs
+-----------------------
+
+On the same global route, hold at FF read -18.6 ps (TNS -0.58 ns) after the hook's repair, which inserted 685 cells and stopped (``RSZ-0064``). Of the 254 endpoints under its 10 ps margin, 250 were lane inputs of the south partitions (``u_seq3/lane_result_data[128]`` the worst). The lane links and their port buffers are do-not-touch, so the repair could not reach them: the short south links deliver the data before the partition's capture register, whose clock comes 40 ps after the top's reference register at FF. The hook now puts a delay cell between the port and its buffer, outside the link, where setup at SS has 40 ps to spare (``flow/fsc_cluster/global_route_repair.tcl``). On a copy of that database, 250 cells in one round brought hold to +8.1 ps with setup unchanged::
+
+   [INFO FLW-0975] lane input hold round 1: 250 delay cells
+   [INFO FLW-0975] lane input hold round 2: 0 delay cells
