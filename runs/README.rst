@@ -246,5 +246,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      - 580 (wire, global route)
      - 4 (router, after 20 iterations)
      - 5,745
+   * - seq-route-4
+     - fsc_seq
+     - cc8e478
+     - again from synthesis: IR grid, spread lane buffers, scan chains along the clock leaves, lane pins clear of the top's straps; route, ECO at a 10 ps hold margin, final database and sign-off
+     - -63.8
+     - -886
+     - -4.3 (TT), -8.7 (FF)
+     - 85
+     - 0 (router); routing, drc and lvs pass
+     - 7,531
 
-Each run has its record beside this file, under the run's name. ``signoff.csv`` holds the figures of each level's latest sign-off run, written by the sign-off command (``--record``): seq-eco-2 for the partition and cluster-route-5 for the top.
+Each run has its record beside this file, under the run's name. ``signoff.csv`` holds the figures of each level's latest sign-off run, written by the sign-off command (``--record``): seq-route-4 for the partition and cluster-route-5 for the top.
