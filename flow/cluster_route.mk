@@ -3,7 +3,9 @@
 CLUSTER_ROUTE_CORES = 6
 # The detailed route runs alone on the machine, at twice the threads
 CLUSTER_DETAILED_ROUTE_CORES = 12
-ECO_STAGE ?= 0
+# The top's own switch: the partition's ECO_STAGE (route.mk, included first)
+# is 1, and in cluster-route-6 it started the ECO at the top as well.
+CLUSTER_ECO_STAGE ?= 0
 
 # $(call cluster_route_settings,FROM,TO): the lines of the top's
 # configuration from one heading of its clock tree part up to the next
@@ -44,15 +46,15 @@ build/fsc_cluster/results/5_3_fillcell.odb: build/fsc_cluster/stamps/detailed_ro
 
 # Timing ECO on the routed database (flow/route_hooks/eco.tcl), whose result
 # stands as the routed database for the final stage. At the top it is left
-# out unless ECO_STAGE = 1: it routes every signal net again from the guides
+# out unless CLUSTER_ECO_STAGE = 1: it routes every signal net again from the guides
 # (about 28 GB and an hour and a half at 12 threads, as the top's detailed
 # route), and has not been run on the top yet.
 build/fsc_cluster/stamps/eco: build/fsc_cluster/results/5_3_fillcell.odb flow-force
 	$(call stamp,$@,build/fsc_cluster/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/clock_report.tcl \
-	  constraints/fsc_cluster.flow.sdc constraints/fsc_cluster.func.sdc,$(call cluster_route_settings,Detailed route,Final); echo ECO_STAGE=$(ECO_STAGE))
+	  constraints/fsc_cluster.flow.sdc constraints/fsc_cluster.func.sdc,$(call cluster_route_settings,Detailed route,Final); echo CLUSTER_ECO_STAGE=$(CLUSTER_ECO_STAGE))
 
 build/fsc_cluster/results/5_route.odb: build/fsc_cluster/stamps/eco
-ifeq ($(ECO_STAGE),1)
+ifeq ($(CLUSTER_ECO_STAGE),1)
 	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb $(call cluster_route_orfs,run RUN_SCRIPT=flow/route_hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco PARTITION_VIEWS=$(ROUTED_PARTITION_VIEWS))
 	cp build/fsc_cluster/results/5_4_eco.odb $@
 else
