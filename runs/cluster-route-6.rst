@@ -31,3 +31,36 @@ On the same global route, hold at FF read -18.6 ps (TNS -0.58 ns) after the hook
 
    [INFO FLW-0975] lane input hold round 1: 250 delay cells
    [INFO FLW-0975] lane input hold round 2: 0 delay cells
+
+On the final views
+------------------
+
+``make final-cluster`` then built the tree and global route again on the partition's final views (seq-route-4), with the delay cells at the lane inputs::
+
+   [INFO FLW-0975] lane input hold round 1: 4 delay cells
+   CLOCK 5_1_grt clk slow registers=7229 insertion_min=525.8 mean=555.3 max=601.3 skew=75.6
+   TIMING 5_1_grt slow setup_wns=-33.1 setup_tns=-1162.3 hold_wns=13.9 hold_tns=0.0
+   TIMING 5_1_grt fast setup_wns=239.4 setup_tns=0.0 hold_wns=10.0 hold_tns=0.0
+   AREA 5_1_grt cells=34099 cell_area=5780 utilization=77.3
+   DETOURS guides links=4252 over_60_um=0 horizontal_um=0
+
+With the final views the boundary hold was mostly met by the ordinary repair, and four delay cells were left to the new step. No lane link runs 60 um or more along the channel or the strip.
+
+The detailed route took 43 minutes at 12 threads, up to 29.8 GB, and stopped after its 18th iteration at 11 violations (cluster-route-5: 4 after 20, on the placed abstract)::
+
+   iteration   0      1 to 3        4 to 8     9 to 17
+   violations  8,364  616 to 116    79 to 44   11
+
+The make then started an ECO on the top, since the partition's ``ECO_STAGE`` of 1 also switched the top's on (``flow/cluster_route.mk`` read the same variable). It was stopped ten minutes in, the routed and filled database was copied to ``5_route.odb`` as the stage does without an ECO, and ``do-5_route.sdc``, ``do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report`` and ``do-gds`` were run as the recipe runs them, at 8 threads. The top now has its own switch, ``CLUSTER_ECO_STAGE``, off by default (commit 7147b09). The next make rebuilt the final stage from the same routed database, with the same figures and file sizes.
+
+::
+
+   CLOCK 6_final clk slow registers=7229 insertion_min=456.1 mean=517.8 max=558.9 skew=102.8
+   CLOCK 6_final clk fast registers=7229 insertion_min=275.2 mean=317.8 max=344.7 skew=69.5
+   TIMING 6_final slow setup_wns=-28.5 setup_tns=-204.8 hold_wns=1.3 hold_tns=0.0
+   TIMING 6_final fast setup_wns=223.0 setup_tns=0.0 hold_wns=-16.4 hold_tns=-80.9
+   AREA 6_final cells=34099 cell_area=5780 utilization=77.3
+
+.. image:: cluster-route-6.png
+
+The picture (``flow/save_image.tcl``) shows the four partitions as their abstracts, the spine with the instruction store's SRAMs, and the row channel.
