@@ -2,15 +2,15 @@
 
 ODAWARA-SEQ is the fragment shader sequencer cluster of a discrete GPU: four multithreaded sequencers, each a hardened partition `fsc_seq` with its register banks, and a top level `fsc_cluster` with the quad distributor, the instruction store and the texture and output routers. Each sequencer keeps up to 12 groups of eight fragments in flight (the specification accepts 12 to 16) and issues one instruction a cycle from the oldest ready group, switching groups at every texture fetch so that the 150-cycle texture latency is hidden. It is built in ASAP7 at 937.5 MHz with 36 SRAM macros.
 
-![fsc_seq routed, run seq-route-3](runs/seq-route-3.png)
+![fsc_seq routed, run seq-route-4](runs/seq-route-4.png)
 
-The partition `fsc_seq` routed (run seq-route-3): the four register banks in the north, the return queue column beside them, and the cells in grey.
+The partition `fsc_seq` routed (run seq-route-4): the four register banks in the north, the return queue column beside them, and the cells in grey.
 
-![fsc_cluster routed, run cluster-route-5](runs/cluster-route-5.png)
+![fsc_cluster routed, run cluster-route-6](runs/cluster-route-6.png)
 
-The top `fsc_cluster` routed (run cluster-route-5): the four partitions as their abstracts, the spine with the instruction store's SRAMs, and the row channel.
+The top `fsc_cluster` routed (run cluster-route-6): the four partitions as their abstracts, the spine with the instruction store's SRAMs, and the row channel.
 
-The design is **not signed off**. This checkout holds the RTL, the testbench, the constraints and the flow of both levels. Both levels have been taken through the flow to their final databases and GDS and signed off in both modes, each more than once. The latest runs: the partition in seq-eco-2 (its timing ECO on seq-route-3's routed database; routing, lvs and drc pass once the pending rows of seq-eco-1's lost patch wires are removed; setup -34.3 ps, hold -7.7 ps at FF, 119 slew pins, port skew and IR drop missed), the top in cluster-route-5 (placed and routed again with the texture ready copy, M7 free at global route, smaller clock leaves and repair after global route; its detailed route left 4 violations at one partition edge; setup -67.5 ps inside and -142 ps at two lane output ports, hold -14.4 ps at FF, against -283, -363 and -28.9 ps in cluster-route-4; the slew, clock slew, IR drop, routing and LVS checks missed). The table below marks each target that is not yet met, and `signoff/pending` lists the sign-off checks that fail today, each with its figure and cause.
+The design is **not signed off**. This checkout holds the RTL, the testbench, the constraints and the flow of both levels, and both levels have been taken again from synthesis to their final databases and GDS and signed off in both modes. The partition (seq-route-4) now has the IR grid of seq-ir-1, its lane port buffers spread, its scan chains reordered along the clock tree's leaves and its lane pins clear of the top's M7 straps: its IR drop fell to 0.54% (from 1.41%) and its hold cells to 3,123 (from 12,115); setup -63.8 ps, hold -8.7 ps at FF, 101 slew pins and port skew 67 ps stay open. The top (cluster-route-6), on the whole-outline abstracts, has no lane link detour left, setup -28.5 ps (from -67.5 ps, and no lane port miss), hold -16.4 ps at FF, and the macros check passes; slew, clock slew, IR drop and 11 router violations at the partitions' east edges stay open. The table below marks each target that is not yet met, and `signoff/pending` lists the sign-off checks that fail today, each with its figure and cause.
 
 ## RTL freeze
 
@@ -33,24 +33,24 @@ Figures come from the runs named in the last column, on the commit that each rec
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty, 5% OCV | missed: `fsc_seq` -34.3 ps in sign-off after its second ECO (108 endpoints; -13.7 ps after the first, -64.4 ps before); `fsc_cluster` -67.5 ps in sign-off (a lane result into `u_seq1`) and -142 ps at two lane output ports (lane nets that global routing still sends along the row channel and the south strip); flat across the hierarchy -264 ps (536 endpoints) | seq-eco-2, cluster-route-5 |
-| Hold at SS and FF | no negative slack, 8 ps uncertainty | missed: `fsc_seq` met at SS, -2.8 ps at TT and -7.7 ps at FF (3 endpoints) in sign-off; `fsc_cluster` -0.3 ps (SS), -3.1 ps (TT) and -14.4 ps (FF, 51 endpoints) in sign-off; flat -7.8 ps (SS, 1 endpoint) and -20.1 ps (FF, 32) | seq-eco-2, cluster-route-5 |
+| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty, 5% OCV | missed: `fsc_seq` -63.8 ps in sign-off (bank 0's data clock gate enable, behind the bank gate that the tree moves up for its SRAM; 112 endpoints, TNS -0.89 ns); `fsc_cluster` -28.5 ps in sign-off (the texture router, 19 endpoints), and the lane ports now pass; flat timing across the hierarchy not run on these databases | seq-route-4, cluster-route-6 |
+| Hold at SS and FF | no negative slack, 8 ps uncertainty | missed: `fsc_seq` met at SS, -4.3 ps at TT and -8.7 ps at FF (2 endpoints, a write buffer's scan input) in sign-off; `fsc_cluster` met at SS, -9.2 ps at TT and -16.4 ps at FF (35 endpoints, the quad distributor) in sign-off | seq-route-4, cluster-route-6 |
 | SLVT share | at most 28% of cells | 11.9% of `fsc_seq` | seq-place-3 |
-| Issue rate | at least 750 per mille at 12 and at 16 groups | 805 (`+test=throughput`, `+test=throughput12`) | `make bench`, commit 50f1a76 |
+| Issue rate | at least 750 per mille at 12 and at 16 groups | 805 at 12 groups (`+test=throughput`, 800 in `+test=throughput12`) and 902 at 16 groups, the 16-group figure from a simulation build with only `GROUPS` changed (`make throughput-groups`) | `make bench`, `make throughput-groups`, commit 93b181a |
 | Groups in flight | 12 to 16 | `GROUPS` = 12, nearest the cell estimate | seq-synth-1 |
-| Cells | about 24,000 a partition and 14,500 in the top | `fsc_seq` 52,809 placed, 57,282 after its tree with 6,923 hold buffers and delay cells, 57,300 routed, 62,540 after its second ECO (5,192 hold cells more); the top 33,825 routed | seq-route-3, seq-eco-2, cluster-route-5 |
+| Cells | about 24,000 a partition and 14,500 in the top | `fsc_seq` 47,210 synthesized, 52,864 after its tree with 2,333 hold cells, 53,782 after its ECO (790 hold cells more; seq-eco-2 needed 6,923 and 5,192); the top 34,099 routed | seq-route-4, cluster-route-6 |
 | SRAM macros | 36 | 36 (16 + 16 + 4) | |
 | Outline | near 1.3:1, partitions at 54%, channels at most 12 um | 438.32 x 332.64 um (1.32:1), with an 8 um east strip for the texture port; partition 167.13 x 155.25 um at 54.7% placed, 59.6% after global routing; channels 12 um or less | seq-route-2, cluster-place-3, `doc/floorplan.rst` |
-| Scan | chains of at most 500 flops, one clock each | `fsc_seq`: 24 chains of at most 407 flops; `fsc_cluster`: 16 chains of at most 482 flops; shift simulation passes every chain of the final netlists: the partition's 24 (9,430 flops) and all 112 through the top and its partitions (44,998 flops) | seq-eco-2, cluster-route-5, `make scan-shift` |
+| Scan | chains of at most 500 flops, one clock each | `fsc_seq`: 24 chains of at most 407 flops, reordered along the clock tree's leaves after it is built (seq-route-4); `fsc_cluster`: 16 chains of at most 482 flops; the shift simulation passed every chain of the previous final netlists (24 partition chains of 9,430 flops, 112 through the top and its partitions); it has not been run on seq-route-4 and cluster-route-6 | seq-route-4, cluster-route-5, `make scan-shift` |
 | I/O delays | quad 430 ps, lanes and shade 480 ps, texture 530 ps, ring 2.0 ns | in the constraints; early sign-off passes on both placed levels | seq-place-4, cluster-place-3 |
-| Clock insertion and skew | at most 595 ps (350 in a partition, 245 to the partition pins), skew at most 100 ps, 15 ps between link and port registers | missed, flat across the hierarchy on the final netlists: partition pins at 221 to 228 ps (met), insertion 660 ps with 417 ps inside a partition, skew 148 ps (slow) and 129 ps (fast), link skew 60 to 94 ps (slow) and 82 to 107 ps (fast); `ring_clk` skew 79 ps (met) | cluster-route-5, `make clock-tree` |
-| Static IR drop | at most 3% per rail at 1.25 times virus power (0.4% partition, 2.0% top in the locked limits) | missed: `fsc_seq` routed VDD 2.21%, VSS 2.20%; `fsc_cluster` routed (cluster-route-4), the spine 15.7% (VDD) and 14.8% (VSS) at one clock buffer beside `u_seq2`, partitions with the top 6.1 to 7.3% (`make ir-drop`, estimates); in sign-off `fsc_seq` VSS 1.41%, VDD 0.98%, and `fsc_cluster` VDD 7.80%, VSS 7.35% at the partitions' nodes, 2.5% at the top's own cells; listed in `signoff/pending` | seq-route-3, cluster-route-4, seq-eco-2, cluster-route-5 |
-| Routing layers | partitions to M6, top to M7, M8 and M9 power | `fsc_seq` routed on M2 to M6, no router violation, in its first route and after each ECO; the top routed on M2 to M7, 4 violations left after 20 iterations at one partition edge (15 in cluster-route-4) | seq-route-3, seq-eco-2, cluster-route-5 |
+| Clock insertion and skew | at most 595 ps (350 in a partition, 245 to the partition pins), skew at most 100 ps, 15 ps between link and port registers | missed. The partition's own tree after routing: 289 to 398 ps at SS, skew 108.6 ps (seq-route-4; 72 ps after the tree). The flat measure (`make clock-tree`) was last run on cluster-route-5: insertion 660 ps with 417 ps inside a partition, skew 148 ps (slow), link skew 60 to 107 ps; not yet run on cluster-route-6; `ring_clk` skew 79 ps (met) | seq-route-4, cluster-route-5 |
+| Static IR drop | at most 3% per rail at 1.25 times virus power (0.4% partition, 2.0% top in the locked limits) | missed: in sign-off `fsc_seq` VSS 0.544% and VDD 0.542% (was 1.41% and 0.98%), `fsc_cluster` VDD 7.82% and VSS 7.31% at `u_seq0`, read as one node at its centre; the project's own measure (`make ir-drop`, estimates) last read the spine at 15.8% on cluster-route-5, and the cause of the difference between the two measures is not yet found | seq-route-4, cluster-route-6, cluster-route-5 |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power | `fsc_seq` routed on M2 to M6 with no router violation, before and after its ECO; the top routed on M2 to M7, 11 violations left after 18 iterations | seq-route-4, cluster-route-6 |
 | Mutants | 85% of 30, 70% of 20 in control | `fsc_seq` 30 of 30, control 17 of 20; `fsc_cluster` 28 of 30, control 18 of 20; the seven survivors and why no port shows them in `doc/verification.rst` | `make mutants`, commit 71a6eac |
 | No unknown control output after reset | four-state simulation | `make xstate` passes; `make xstate-fault` fails as it must | `scripts/xstate.sh` |
 | Coverage | 90% of lines and branches | 100% of 664 lines and 100% of 261 branches, in CI | `make coverage`, commit 71a6eac |
 
-What is open: the partition's setup, hold and slew after routing (two ECO rounds on the routed database, `flow/route_hooks/eco.tcl`, have left -13.7 or -34.3 ps of setup and -13.1 or -7.7 ps of hold at FF, the second with 5,192 hold cells; the next round is to repair the few endpoints left on the routed result's own parasitics, not to widen the margins), its clock tree (417 ps from its pin against 350 ps, skew of 123 ps, and the latest registers behind the write buffers' entry gates), port registers balanced to the tree's mean, the grid change for the IR drop at both levels (seq-ir-1), and at the top: the lane nets that global routing still sends along the row channel and the south strip (the last output setup and slew misses), a new top run on the whole-outline abstracts (the macros and LVS misses), the leaf clock nets still over the slew limit, the 4 router violations at `u_seq2`'s east edge, and the link registers' skew across the partition edges (60 to 107 ps against 15 ps). No level has been signed off.
+What is open: at the partition, the data clock gate of bank 0, whose enable path lost the time that the bank gate's early SRAM clock takes (setup -63.8 ps), the slew behind a few repair buffers, port skew (the write buffers' latest registers), its clock tree's skew after routing (108.6 ps at SS) and the IR drop (0.54% against 0.4%); at the top, the router violations at the partitions' east edges on M6, the slew of repair buffer chains, the clock slew at the leaves, the IR drop as sign-off reads a partition (one node at its centre, 7.8%), the link registers' skew, and the project's own measures (flat timing, clock measure, scan shift and IR) on these databases, which were not run in this pass. No level has been signed off.
 
 ## Using it
 
