@@ -79,12 +79,12 @@ Architecture findings
      - The lane and shaded port buffers have no rows in the 2 um gap under the south partitions and are placed 130 um north.
      - high
      - An 8 um strip of rows along the south edge holds every lane and shaded port buffer.
-     - top placement, sign-off electrical check (runs cluster-route-4 and cluster-route-5: the buffers sit in the strip, but electrical fails, in cluster-route-4 with 698 pins over the slew limit at SS, worst the lane port buffers' inputs at 1.56 ns, and in cluster-route-5, with M7 free at global routing, with 428 pins, worst 1.10 ns, on the lane nets that global routing still sends along the row channel and the strip, so the finding is not yet closed)
+     - top placement, sign-off electrical check (runs cluster-route-4 and cluster-route-5: the buffers sit in the strip, but electrical fails, in cluster-route-4 with 698 pins over the slew limit at SS, worst the lane port buffers' inputs at 1.56 ns, and in cluster-route-5, with M7 free at global routing, with 428 pins, worst 1.10 ns, on the lane nets that global routing still sends along the row channel and the strip; in cluster-route-6, with the lane pins clear of the top's M7 straps, no lane link runs 60 um or more along the channel or the strip and no lane port misses setup, but 556 pins on repair buffer chains exceed the slew limit, so the finding is not yet closed)
    * - R14
      - Macro inputs need 58 ps of hold at FF against 36 to 45 ps of clock to output, which costs 3,200 to 8,100 delay cells per partition after the outline is frozen.
      - medium
      - The macros are clocked about 60 ps ahead of their input registers, ``wmask_in`` is tied high, and the remaining hold cells are counted in the cell budget.
-     - partition clock tree and hold repair report, cell count (runs seq-cts-1 and seq-cts-2: with each bank's gate moved up the tree the banks are clocked 9 to 47 ps ahead, and 402 of the last hold buffers drive data inputs; most of the 9,072 serve the scan chains)
+     - partition clock tree and hold repair report, cell count (runs seq-cts-1 and seq-cts-2: with each bank's gate moved up the tree the banks are clocked 9 to 47 ps ahead, and 402 of the last hold buffers drive data inputs; most of the 9,072 serve the scan chains; in seq-route-4 the chains are reordered along the clock leaves and hold repair took 2,333 cells at the tree and 790 in the ECO, but the data gate behind bank 0's moved gate now misses setup by 63.8 ps)
    * - R15
      - The top's link registers and a partition's port registers share only the clock trunk, so OCV on 285 ps of separate clock path leaves 5 to 15 ps of hold margin at FF.
      - medium
