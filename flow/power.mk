@@ -86,19 +86,30 @@ $(eval $(call virus_run,fsc_cluster,$(CLUSTER_VIRUS_SOURCES)))
 # that stops leaves no verdict line, which fails the rule.
 IR_RUN = openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/ir_drop.tcl
 
+# A final database is read with its extraction, any other with wire loads
+# estimated from placement
+SEQ_POWER_SPEF ?= $(if $(filter %/6_final.odb,$(SEQ_POWER_ODB)),$(SEQ_POWER_ODB:.odb=.spef))
+CLUSTER_POWER_SPEF ?= $(if $(filter %/6_final.odb,$(CLUSTER_POWER_ODB)),$(CLUSTER_POWER_ODB:.odb=.spef))
+
+# The partition's views that the top's database was built on: the placed
+# partition's for a placed top, the routed partition's from the top's clock
+# tree on. The views are not prerequisites, so that this rule never starts
+# the flow; the script stops if they are missing.
+CLUSTER_POWER_VIEWS ?= $(if $(filter build/fsc_cluster/results/3_place.odb,$(CLUSTER_POWER_ODB)),build/fsc_seq/views,$(ROUTED_PARTITION_VIEWS))
+
 $(POWER_DIR)/fsc_seq/ir.txt: $(POWER_DIR)/fsc_seq/virus.vcd $(SEQ_POWER_ODB) scripts/ir_drop.tcl
 	rm -f $@
-	-IR_LEVEL=fsc_seq IR_ODB=$(SEQ_POWER_ODB) IR_ACTIVITY=$< IR_SCOPE=fsc_cluster_tb/dut/u_seq0 \
+	-IR_LEVEL=fsc_seq IR_ODB=$(SEQ_POWER_ODB) IR_SPEF='$(SEQ_POWER_SPEF)' IR_ACTIVITY=$< IR_SCOPE=fsc_cluster_tb/dut/u_seq0 \
 	  IR_REPORTS=$(@D) $(IR_RUN) > $(@D)/ir.log 2>&1
 	grep -q '^IR VERDICT fsc_seq \(PASS\|FAIL\)$$' $@
 
 $(POWER_DIR)/fsc_cluster/ir.txt: $(POWER_DIR)/fsc_cluster/virus.vcd $(POWER_DIR)/fsc_seq/ir.txt $(CLUSTER_POWER_ODB) scripts/ir_drop.tcl
 	rm -f $@
-	-IR_LEVEL=fsc_cluster IR_ODB=$(CLUSTER_POWER_ODB) IR_ACTIVITY=$< IR_SCOPE=fsc_cluster_tb/dut \
-	  IR_PARTITION=$(POWER_DIR)/fsc_seq/ir.txt IR_REPORTS=$(@D) $(IR_RUN) > $(@D)/ir.log 2>&1
+	-IR_LEVEL=fsc_cluster IR_ODB=$(CLUSTER_POWER_ODB) IR_SPEF='$(CLUSTER_POWER_SPEF)' IR_ACTIVITY=$< IR_SCOPE=fsc_cluster_tb/dut \
+	  IR_PARTITION=$(POWER_DIR)/fsc_seq/ir.txt IR_PARTITION_VIEWS=$(CLUSTER_POWER_VIEWS) IR_REPORTS=$(@D) $(IR_RUN) > $(@D)/ir.log 2>&1
 	grep -q '^IR VERDICT fsc_cluster \(PASS\|FAIL\)$$' $@
 
-.PHONY: ir-drop ir-drop-seq ir-drop-cluster ir-drop-fault
+.PHONY: ir-drop ir-drop-seq ir-drop-cluster ir-drop-fault ir-drop-view-fault
 ir-drop-seq: $(POWER_DIR)/fsc_seq/ir.txt
 	@grep '^\(IR\|POWER\) ' $<
 	grep -qx 'IR VERDICT fsc_seq PASS' $<
@@ -130,6 +141,16 @@ ir-drop-fault: $(POWER_DIR)/fsc_seq/virus.vcd $(SEQ_POWER_ODB) scripts/ir_drop.t
 	! IR_LEVEL=fsc_seq IR_ODB=$(SEQ_POWER_ODB) IR_ACTIVITY=$< IR_SCOPE=fsc_cluster_tb/dut/u_seq0 \
 	  IR_REPORTS=$(POWER_DIR)/fsc_seq_fault IR_CASE=tests/cases/ir_cut_straps.tcl $(IR_RUN) > $(POWER_DIR)/fsc_seq_fault.log 2>&1
 	grep 'PSM-0069' $(POWER_DIR)/fsc_seq_fault.log
+
+# A planted fault: the placed partition's views on a top that has its clock
+# tree, which put the partition's whole ideal clock net on the one top
+# buffer at each partition's clock pin
+ir-drop-view-fault: $(POWER_DIR)/fsc_cluster/virus.vcd $(POWER_DIR)/fsc_seq/ir.txt $(CLUSTER_POWER_ODB) scripts/ir_drop.tcl \
+  tests/cases/ir_placed_partition_view.tcl
+	! IR_LEVEL=fsc_cluster IR_ODB=$(CLUSTER_POWER_ODB) IR_SPEF='$(CLUSTER_POWER_SPEF)' IR_ACTIVITY=$< IR_SCOPE=fsc_cluster_tb/dut \
+	  IR_PARTITION=$(POWER_DIR)/fsc_seq/ir.txt IR_PARTITION_VIEWS=$(CLUSTER_POWER_VIEWS) IR_REPORTS=$(POWER_DIR)/fsc_cluster_fault \
+	  IR_CASE=tests/cases/ir_placed_partition_view.tcl $(IR_RUN) > $(POWER_DIR)/fsc_cluster_fault.log 2>&1
+	grep 'FLW-0985.* u_seq[0-3]/clk is driven by the top' $(POWER_DIR)/fsc_cluster_fault.log
 
 # Scan shift of every chain
 .PHONY: scan-shift scan-shift-seq scan-shift-cluster scan-shift-fault
