@@ -44,7 +44,7 @@ Figures come from the runs named in the last column, on the commit that each rec
 | Scan | chains of at most 500 flops, one clock each | `fsc_seq`: 24 chains of at most 407 flops, reordered along the clock tree's leaves after it is built (seq-route-4); `fsc_cluster`: 16 chains of at most 482 flops; the shift simulation passed every chain of the previous final netlists (24 partition chains of 9,430 flops, 112 through the top and its partitions); it has not been run on seq-route-4 and cluster-route-6 | seq-route-4, cluster-route-5, `make scan-shift` |
 | I/O delays | quad 430 ps, lanes and shade 480 ps, texture 530 ps, ring 2.0 ns | in the constraints; early sign-off passes on both placed levels | seq-place-4, cluster-place-3 |
 | Clock insertion and skew | at most 595 ps (350 in a partition, 245 to the partition pins), skew at most 100 ps, 15 ps between link and port registers | missed. The partition's own tree after routing: 289 to 398 ps at SS, skew 108.6 ps (seq-route-4; 72 ps after the tree). The flat measure (`make clock-tree`) was last run on cluster-route-5: insertion 660 ps with 417 ps inside a partition, skew 148 ps (slow), link skew 60 to 107 ps; not yet run on cluster-route-6; `ring_clk` skew 79 ps (met) | seq-route-4, cluster-route-5 |
-| Static IR drop | at most 3% per rail at 1.25 times virus power (0.4% partition, 2.0% top in the locked limits) | missed: in sign-off `fsc_seq` VSS 0.544% and VDD 0.542% (was 1.41% and 0.98%), `fsc_cluster` VDD 7.82% and VSS 7.31% at `u_seq0`, read as one node at its centre; the project's own measure (`make ir-drop`, estimates) last read the spine at 15.8% on cluster-route-5, and the cause of the difference between the two measures is not yet found | seq-route-4, cluster-route-6, cluster-route-5 |
+| Static IR drop | at most 3% per rail at 1.25 times virus power (0.4% partition, 2.0% top in the locked limits) | missed: in sign-off `fsc_seq` VSS 0.544% and VDD 0.542% (was 1.41% and 0.98%), `fsc_cluster` VDD 7.82% and VSS 7.31% at `u_seq0`, read as one node at its centre; the project's own measure, corrected (`doc/ir.rst`: it had counted each cell's power 2.25 times and read the placed partition view's clock pin load), reads `fsc_seq` VDD 0.50% and VSS 0.67% and the top's share 4.8 to 6.1% at the partitions and 3.9% in the spine (estimates) | seq-route-4, cluster-route-6 |
 | Routing layers | partitions to M6, top to M7, M8 and M9 power | `fsc_seq` routed on M2 to M6 with no router violation, before and after its ECO; the top routed on M2 to M7, 11 violations left after 18 iterations | seq-route-4, cluster-route-6 |
 | Mutants | 85% of 30, 70% of 20 in control | `fsc_seq` 30 of 30, control 17 of 20; `fsc_cluster` 28 of 30, control 18 of 20; the seven survivors and why no port shows them in `doc/verification.rst` | `make mutants`, commit 71a6eac |
 | No unknown control output after reset | four-state simulation | `make xstate` passes; `make xstate-fault` fails as it must | `scripts/xstate.sh` |
