@@ -256,5 +256,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      - 85
      - 0 (router); routing, drc and lvs pass
      - 7,531
+   * - cluster-route-6
+     - fsc_cluster
+     - 7147b09
+     - again from synthesis on the whole-outline abstracts, lane pins clear of the M7 straps, delay cells at the lane inputs; final database, GDS and sign-off
+     - -28.5
+     - -205
+     - met (SS), -16.4 (FF)
+     - 0 lane detours at global route
+     - 11 (router, after 18 iterations)
+     - 5,780
 
-Each run has its record beside this file, under the run's name. ``signoff.csv`` holds the figures of each level's latest sign-off run, written by the sign-off command (``--record``): seq-route-4 for the partition and cluster-route-5 for the top.
+Each run has its record beside this file, under the run's name. ``signoff.csv`` holds the figures of each level's latest sign-off run, written by the sign-off command (``--record``): seq-route-4 for the partition and cluster-route-6 for the top.

@@ -64,3 +64,41 @@ The make then started an ECO on the top, since the partition's ``ECO_STAGE`` of 
 .. image:: cluster-route-6.png
 
 The picture (``flow/save_image.tcl``) shows the four partitions as their abstracts, the spine with the instruction store's SRAMs, and the row channel.
+
+Sign-off
+--------
+
+``signoff run signoff/fsc_cluster.toml --record`` (10 jobs, both modes, every check; 28 minutes) on the final database and GDS of this run, with seq-route-4's final views and GDS of the partition (``build/signoff/fsc_cluster``). A first start was stopped after a minute, since a make of the routed picture rebuilt the final stage underneath it; the files came out the same::
+
+   PASS  lock, placement, size, structure, design, equiv, parasitics, corners, crossings, coverage, grid,
+         bench, gatesim, power, rtl, exceptions, constrained, sdc, mutants, drc, goals
+   OPEN  slack        setup -28.5 ps (func, SS, the texture router's request data; 19 endpoints, 0.20 ns);
+                      no miss at the lane ports; hold -9.2 ps (TT, 4), -16.4 ps (FF, 35), both modes
+   OPEN  electrical   556 pins over the 320 ps slew limit at SS (worst wire9347/A 564 ps), 342 at TT, 156 at FF
+   OPEN  clocks       clock slew at TT 175.4 ps at 403 of 7,278 pins; port skew passes
+   OPEN  routing      7 shorts, 3 end-of-line keep-outs and 1 spacing on M6 at the partitions' east edges
+   OPEN  lvs          1 short, VSS to seq_tex_req_data[515] to [527], at u_seq2's east edge
+   OPEN  ir           VDD 7.82%, VSS 7.31% at u_seq0, read as one node
+   OPEN  levels       the partition's own report says OPEN
+   FAIL  macros       only "nothing fails under the pending row fsc_cluster:macros: remove the row"
+   SIGNOFF FAIL fsc_cluster (not signed off): 21 passed; failed: macros; open: routing, ir, lvs, slack,
+                clocks, electrical, levels
+
+The macros row is removed: the placed and final abstracts are the same LEF. The LVS shorts of cluster-route-5 in the sliver are gone; the one left comes from the router's violations.
+
+=========================================== ================== ==================
+Sign-off figure                             cluster-route-5    cluster-route-6
+=========================================== ================== ==================
+setup WNS at SS, endpoints                  -67.5 ps, 93       -28.5 ps, 19
+output setup at the lane ports              -142 ps            met
+hold WNS at FF, endpoints                   -14.4 ps, 51       -16.4 ps, 35
+lane links running 60 um or more along      66 (global route)  0 (global route)
+the channel or the strip
+slew pins at SS                             428                556
+clock slew pins at TT                       390                403
+router violations, LVS shorts               4, 2               11, 1
+macros                                      open               pass
+IR drop VDD / VSS                           7.80% / 7.35%      7.82% / 7.31%
+=========================================== ================== ==================
+
+Not run on this run's databases: flat timing, the clock measure and scan shift. The slew misses on repair buffer chains and the router violations at the east edges are not yet examined.
