@@ -326,5 +326,25 @@ One row for each run that decided something, failed ones too. Figures are at the
      - 88
      -  
      - 7,532
+   * - seq-route-6
+     - fsc_seq
+     - 7125fc7 with both switches at 1, and the ECO's estimates
+     - floorplan to final views with the clock gates split at the macros and the return queue column's grid; the ECO estimates the nets that its repairs change
+     - +5.8
+     - 0
+     - +13.3 (SS), +6.8 (FF)
+     - 45
+     - 0 (router)
+     - 7,605
+   * - cluster-ir-1
+     - fsc_cluster
+     - trial
+     - the top's grid rebuilt on release 1.0's final database and solved again: M8 and M9 covered with narrow straps, M7 pairs doubled over the partitions, partition pins cut into pieces
+     -  
+     -  
+     -  
+     -  
+     -  
+     -  
 
 Each run has its record beside this file, under the run's name. Release 1.0 (commit 80b0de0, ``make signoff`` from a clean checkout) repeated seq-route-5 and cluster-route-7 figure for figure at every stage, and ``signoff.csv`` holds the figures of its sign-off runs (``--record``), written by the sign-off command. ``release-1.0.rst`` gives its verdicts and the project's measures.

@@ -31,10 +31,10 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Return queue column: wider straps over the queue, the VSS strap east of
-# the right banks, and the macro clock taps over strap pairs (seq-ir-2, a
-# trial to global route; flow/fsc_seq/pdn.tcl and flow/cts.tcl). Release
-# 1.0 has 0.
-export QUEUE_COLUMN_POWER ?= 0
+# the right banks, and the macro clock taps over strap pairs (seq-ir-2,
+# routed in seq-route-6; flow/fsc_seq/pdn.tcl and flow/cts.tcl). Release
+# 1.0 had 0.
+export QUEUE_COLUMN_POWER ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -59,9 +59,9 @@ export SCAN_MAX_LENGTH = 500
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 # Clock tree
 # Clock gates split at the macros, and the branch trim that goes with it
-# (seq-cts-3, a trial to global route; flow/fsc_seq/cts_prepare.tcl and
-# flow/cts.tcl). Release 1.0 has 0.
-export CTS_SPLIT_AT_MACROS ?= 0
+# (seq-cts-3, routed in seq-route-6; flow/fsc_seq/cts_prepare.tcl and
+# flow/cts.tcl). Release 1.0 had 0.
+export CTS_SPLIT_AT_MACROS ?= 1
 export PRE_CTS_TCL = flow/fsc_seq/cts_prepare.tcl
 export POST_CTS_TCL = flow/cts.tcl
 export CTS_FLOW_SDC = constraints/fsc_seq.flow.sdc

@@ -51,6 +51,17 @@ extract_and_read 5_4_eco_before
 report_clock_tree 5_4_eco_before
 eco_paths before
 
+# A net that a repair changes keeps the parasitics of its extracted route
+# unless it is estimated again. In release 1.0's ECO the hold repair put a
+# delay cell (hold13730) ahead of the far load of bank 1's data_q[184],
+# 60 um away; the net's other load, a write buffer register's scan input,
+# kept the 22.1 fF of the old route in the session, and its hold stood at
+# +21.9 ps at FF there, but at -17.1 ps once routed, with 1.7 fF of wire.
+# With placement as the source of the repairs' estimates, each changed net
+# is estimated from its pins and every other net keeps its extraction; the
+# same repairs then gave that input +23.8 ps.
+est::set_parasitics_src placement
+
 # Every instance's place and master before the repair, to find what moved
 set before {}
 foreach inst [$block getInsts] {
@@ -86,6 +97,11 @@ set_dont_use $delay_cells
 # fanout breaks the slew limit behind it (seq-eco-2 left 119 pins, worst
 # 559 ps behind one repair buffer's 27.8 fF net)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Hold once more, for the loads that the slew repair has split off
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 10 -verbose
+set_dont_use $delay_cells
 
 # Legalize: only new and resized cells may move. Every other cell is
 # locked around the placer and placed again after it.
