@@ -26,10 +26,29 @@ foreach inst [$block getInsts] {
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 
-# Release 1.0's first top run stopped here with RSZ-0074, on a net that the
-# repair had changed and the incremental route had not yet reached. The
-# stage goes on if the repair stops so, with what it changed.
-if {[catch {repair_timing_helper -setup} message]} {
+# The repairs here stay clear of buffer trees built from the global
+# routes. Release 1.0's setup repair stopped with RSZ-0074 (cluster-route-7):
+# it could not build a buffer tree for u_output_router/_0006_ from its
+# route, which reached 1 of the net's 8 pins, so 213 of 215 endpoints went
+# into detailed routing unrepaired, the worst at -60.1 ps once routed. In
+# cluster-route-8's trials the router's routes missed pins of at least 20
+# nets (2- and 3-pin nets of the quad distributor, the output router and
+# the ring node), and every repair that buffers stopped on one of them.
+#
+# Slew and load are repaired on placement estimates of the wires, which
+# build their own trees: release 1.0's top had 260 pins over the 320 ps
+# slew limit at SS, most at the inputs of the placement's wire buffers.
+# Setup is repaired on the routes' parasitics by the moves that build no
+# tree (sizing, threshold swaps, pin swaps, removing buffers and cloning),
+# 30 ps above zero as in the partition: cluster-route-7 read -26.9 ps here
+# and -60.1 ps on its extracted routed database. With setup repaired on
+# placement estimates as well, global routing read -80.8 ps (59 endpoints
+# found against 288 on the routes), the worst through the fetch
+# crossbar's rotation select.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+estimate_parasitics -global_routing
+if {[catch {repair_timing_helper -setup -setup_margin 30 -sequence "unbuffer,vt_swap,sizeup,swap,clone"} message]} {
   utl::warn FLW 988 "setup repair after global routing stopped: $message"
 }
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]

@@ -10,6 +10,8 @@ set ::straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
   M7 {width 0.544 spacing 0.128 pitch 10.8 offset 4.983}
+  M8 {width 0.432 spacing 0.048 pitch 0.96 offset 5.76}
+  M9 {width 0.432 spacing 0.048 pitch 0.96 offset 5.76}
 }
 
 # add_pdn_stripe arguments of a layer's straps
