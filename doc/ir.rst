@@ -109,6 +109,28 @@ spine (top's own cells)         3.85   3.45
 
 The partition's ``VSS`` worst is the pair of clock taps of return queue macro 0 (``macro_clock_tap_16`` at 121.23, 150.39 um, 4.56 mV), which share one rail 1.9 um from its strap. Run seq-ir-2 finds the cause and clears it on the tree database with ``QUEUE_COLUMN_POWER=1`` (0.34% there), a change that has not yet been routed. Each partition draws 61.2 mW at 1.25 times in the top's count.
 
+After release 1.0
+~~~~~~~~~~~~~~~~~
+
+Run seq-route-6 routed the partition with the return queue column's grid (``QUEUE_COLUMN_POWER=1``) and the clock gates split at the macros, and run cluster-route-8 routed the top on it with the grid of cluster-ir-1: M8 and M9 covered with 0.432 um straps (a VSS and VDD pair every 0.96 um, 45% of each layer per net against 6%) and the M7 pairs every 5.4 um over the north partitions. The same script on their final databases, each with the activity of its own netlist:
+
+=============================== ====== ====== =====================================================
+seq-route-6 and cluster-route-8 VDD    VSS    worst point
+=============================== ====== ====== =====================================================
+``fsc_seq``                     0.59   0.61   the tree builder's delay buffers behind bank 3's data gate
+``u_seq0``, top's share         1.34   1.24   the partition's node
+``u_seq1``, top's share         1.05   1.11   the partition's node
+``u_seq2``, top's share         2.13   2.12   the partition's node
+``u_seq3``, top's share         1.97   1.93   the partition's node
+spine (top's own cells)         1.45   1.45   input buffers and fill at the south edge
+``u_seq2`` with the partition   2.72   2.74   top's share plus the partition's worst
+=============================== ====== ====== =====================================================
+
+The partition's worst moved from the return queue column (cleared, seq-ir-2) to ``g_bank[3].u_bank/u_data_gate/delaybuf_7_clk`` at (77.81, 74.25) um, one of the delay buffers that the tree builder put side by side behind bank 3's data gate, which is open in every cycle of the virus window. Sign-off read 0.436% and 0.463% there against 0.4%. The top passes its 2.5% and every partition its 3.0% together; the south partitions, which keep the core's M7 pairs because the north partitions' lane links cross them on M7, read about 0.8 points more than the north ones. Sign-off's ``ir`` check on cluster-route-8 stopped on release 1.0's bump points, which no longer lie on the M9 straps; with the points written again from this grid (``make power-sources``) its run of the check alone had not ended when these figures were committed.
+
+Run cluster-ir-1 found how the solver draws a partition's current at the top: one terminal node at the centre of each pin shape, all joined to the instance's node. The partition's pins are full-width M6 straps, so its whole current enters each strap at its middle and runs along the 0.288 um strap to the nearest M7 pair. Once M8 and M9 are dense, that run is most of the top's figure at a partition, and it belongs to the partition, whose own run feeds its cells from the same straps held at the supply. With the straps cut into 5.4 um pieces (the partition's grid taken as ideal), the partitions read 0.07 to 0.22% on the same grid. The figures above are by the whole straps, as sign-off reads them; the two bound the top's share at a partition.
+
+
 Maps
 ----
 
@@ -172,4 +194,4 @@ Both place the spine's worst at the register clock buffers in the row channel ne
 Not run
 -------
 
-The old cluster-route-4 and cluster-route-5 databases no longer exist, so their factor was reproduced on T2, not on theirs. Sign-off's partition figures come from its whole run on P3, and its top figures from a run of the ``ir`` check alone on T3, not from a whole sign-off run of the top. Of the grid changes, only the partition's return queue column was tried (seq-ir-2, to global route), and the top's grid was not changed. The drop was not run at the slow corner.
+The old cluster-route-4 and cluster-route-5 databases no longer exist, so their factor was reproduced on T2, not on theirs. Sign-off's partition figures come from its whole run on P3, and its top figures from a run of the ``ir`` check alone on T3, not from a whole sign-off run of the top. The grid changes after release 1.0 are in runs seq-ir-2, seq-route-6, cluster-ir-1 and cluster-route-8. The drop was not run at the slow corner.

@@ -346,5 +346,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      -  
      -  
      -  
+   * - cluster-route-8
+     - fsc_cluster
+     - 1e4d4fa
+     - synthesis to final database and GDS on seq-route-6's views, with the M8 and M9 grid, M7 pairs doubled over the north partitions and the setup repair at global route by moves that build no buffer tree
+     - +33.4
+     - 0
+     - +0.5 (SS), -18.2 (FF)
+     - 440 (wire)
+     - 0 (router)
+     - 5,756
 
 Each run has its record beside this file, under the run's name. Release 1.0 (commit 80b0de0, ``make signoff`` from a clean checkout) repeated seq-route-5 and cluster-route-7 figure for figure at every stage, and ``signoff.csv`` holds the figures of its sign-off runs (``--record``), written by the sign-off command. ``release-1.0.rst`` gives its verdicts and the project's measures.

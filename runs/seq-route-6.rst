@@ -46,7 +46,11 @@ So setup and hold meet at every corner in both modes, port skew is 34.8 ps at SS
 - 56 pins over 320 ps at SS (55 in release 1.0), none at TT or FF (10 and 8). The ECO repairs slew on its own estimates to 288 ps and then routes every signal net again; the pins over the limit are over on the new routes, which the ECO does not time again.
 - The drop's worst is no longer the return queue column (0.530% and 0.542% there in release 1.0) but the tree builder's delay buffers behind bank 3's data gate, which is open in every cycle of the virus run and whose buffers stand side by side at (77.8, 74.3) um.
 
-The partition's whole sign-off run on this database is recorded in ``runs/signoff.csv``.
+The partition's whole sign-off run on this database (``signoff run signoff/fsc_seq.toml --record``, with the pending list of commit 6799ae3) gave::
+
+   SIGNOFF OPEN fsc_seq (not signed off): 26 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. The project's measure (``make ir-drop``) reads 0.591% on ``VDD`` and 0.614% on ``VSS`` at 1.25 times the virus power against 0.5%, at the same delay buffer.
 
 Not run
 -------

@@ -1,29 +1,29 @@
 name,figure,value
 fsc_cluster,bench_issue_permille,805
-fsc_cluster,cell_area_um2,5718.04
+fsc_cluster,cell_area_um2,5756.14
 fsc_cluster,core_area_um2,145422
 fsc_cluster,die_area_um2,145802
 fsc_cluster,excepted_endpoints,38
 fsc_cluster,exceptions,14
-fsc_cluster,hold_slack_ns,-0.008921
+fsc_cluster,hold_slack_ns,-0.01818
 fsc_cluster,max_delays_ns,1.0667
 fsc_cluster,period_ns,1.0667
-fsc_cluster,power_mw,346.704
-fsc_cluster,setup_slack_ns,-0.060085
+fsc_cluster,power_mw,347.93
+fsc_cluster,setup_slack_ns,0.033426
 fsc_cluster,synth_cells,21271
 fsc_cluster,timed_endpoints,44614
-fsc_cluster,wire_length_um,1.1344e+06
+fsc_cluster,wire_length_um,1.13561e+06
 fsc_seq,bench_issue_permille,805
-fsc_seq,cell_area_um2,7631.62
+fsc_seq,cell_area_um2,7604.55
 fsc_seq,core_area_um2,25789.8
 fsc_seq,die_area_um2,25946.9
 fsc_seq,excepted_endpoints,104
 fsc_seq,exceptions,10
-fsc_seq,hold_slack_ns,-0.017147
+fsc_seq,hold_slack_ns,0.006767
 fsc_seq,max_delays_ns,1.0667
 fsc_seq,period_ns,1.0667
-fsc_seq,power_mw,77.8262
-fsc_seq,setup_slack_ns,-0.007296
+fsc_seq,power_mw,78.0501
+fsc_seq,setup_slack_ns,0.006203
 fsc_seq,synth_cells,47210
-fsc_seq,timed_endpoints,43328
-fsc_seq,wire_length_um,605185
+fsc_seq,timed_endpoints,43388
+fsc_seq,wire_length_um,601843
