@@ -106,6 +106,7 @@ module fsc_cluster
 
   // Resets, one register of each per partition and one for the top
   logic [USERS-1:0]                         reset_n;
+  logic                                     port_reset_n;
   logic [USERS-1:0]                         config_reset_n;
   logic [USERS-1:0]                         ring_reset_n;
 
@@ -177,6 +178,7 @@ module fsc_cluster
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
     .reset_n        (reset_n),
+    .port_reset_n   (port_reset_n),
     .config_reset_n (config_reset_n),
     .ring_reset_n   (ring_reset_n)
   );
@@ -211,6 +213,7 @@ module fsc_cluster
   ) u_quad_distributor (
     .clk              (clk),
     .reset_n          (reset_n[TOP]),
+    .port_reset_n     (port_reset_n),
     .scan_en          (scan_en),
     .quad_valid       (quad_valid),
     .quad_ready       (quad_ready),
@@ -267,6 +270,7 @@ module fsc_cluster
   ) u_texture_router (
     .clk                (clk),
     .reset_n            (reset_n[TOP]),
+    .port_reset_n       (port_reset_n),
     .scan_en            (scan_en),
     .seq_req_valid      (seq_tex_req_valid),
     .seq_req_ready      (seq_tex_req_ready),
@@ -290,6 +294,7 @@ module fsc_cluster
   fsc_texture_port u_texture_port (
     .clk                (clk),
     .reset_n            (reset_n[TOP]),
+    .port_reset_n       (port_reset_n),
     .scan_en            (scan_en),
     .request_beat_valid (request_beat_valid),
     .request_beat_ready_next (request_beat_ready_next),
@@ -314,6 +319,7 @@ module fsc_cluster
   ) u_output_router (
     .clk             (clk),
     .reset_n         (reset_n[TOP]),
+    .port_reset_n    (port_reset_n),
     .scan_en         (scan_en),
     .seq_valid       (seq_shade_valid),
     .seq_ready       (seq_shade_ready),

@@ -10,6 +10,7 @@ module fsc_output_router
 )(
   input  logic                                    clk,
   input  logic                                    reset_n,
+  input  logic                                    port_reset_n,
   input  logic                                    scan_en,
 
   input  logic [SEQUENCERS-1:0]                   seq_valid,
@@ -53,9 +54,15 @@ module fsc_output_router
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         link_valid[p] <= 1'b0;
-        seq_ready[p] <= 1'b0;
       end else begin
         link_valid[p] <= link_valid_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || !port_reset_n) begin
+        seq_ready[p] <= 1'b0;
+      end else begin
         seq_ready[p] <= !link_valid_next;
       end
     end
@@ -106,7 +113,7 @@ module fsc_output_router
 
   // Port register
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !port_reset_n) begin
       shade_valid <= 1'b0;
     end else if (take) begin
       shade_valid <= 1'b1;

@@ -13,6 +13,7 @@ module fsc_quad_distributor
 )(
   input  logic                              clk,
   input  logic                              reset_n,
+  input  logic                              port_reset_n,
   input  logic                              scan_en,
 
   input  logic                              quad_valid,
@@ -112,10 +113,16 @@ module fsc_quad_distributor
     if (!reset_n) begin
       front_valid <= 1'b0;
       back_valid <= 1'b0;
-      quad_ready <= 1'b0;
     end else begin
       front_valid <= front_valid_next;
       back_valid <= back_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !port_reset_n) begin
+      quad_ready <= 1'b0;
+    end else begin
       quad_ready <= !(front_valid_next && back_valid_next);
     end
   end
@@ -235,7 +242,7 @@ module fsc_quad_distributor
     assign accepted = launch_valid[p] && launch_ready[p];
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!reset_n || !port_reset_n) begin
         launch_valid[p] <= 1'b0;
       end else if (send[p]) begin
         launch_valid[p] <= 1'b1;

@@ -11,6 +11,7 @@ module fsc_reset_sync #(
   input  logic             rst_n,
   input  logic             ring_rst_n,
   output logic [USERS-1:0] reset_n,
+  output logic             port_reset_n,
   output logic [USERS-1:0] config_reset_n,
   output logic [USERS-1:0] ring_reset_n
 );
@@ -36,6 +37,11 @@ module fsc_reset_sync #(
     .data_in  (ring_rst_n),
     .data_out (ring_synced)
   );
+
+  // The top's port registers clear from the synchronizer's output, one edge ahead of
+  // the distribution copies, so that no port takes a transfer on the edge at which the
+  // logic behind it is cleared.
+  assign port_reset_n = core_synced;
 
   // Distribution registers, kept apart so that each can sit by its user
   for (genvar u = 0; u < USERS; u++) begin : g_user

@@ -1,6 +1,8 @@
 // Register ring node with a request and acknowledge crossing into clk
 //
 // Bytes pass through a two-entry stage on ring_clk, so ring_in_ready comes from a flop.
+// Both handshake outputs are masked by the ring reset, so that no byte moves on the edge
+// at which the node is cleared.
 // The node acts on a frame whose hop is 0 and forwards every frame with its hop decreased
 // by one, a read leaving with the register value in its data byte. A write marks the node
 // pending. When no crossing is in progress all registers are copied into a holding register
@@ -39,6 +41,8 @@ module fsc_ring_node
   logic [8*RING_REGISTERS-1:0]  values;
 
   logic                         advance;
+  logic                         out_valid;
+  logic                         in_ready;
   logic                         skid_valid;
   logic [7:0]                   skid_data;
   logic                         out_valid_next;
@@ -131,21 +135,24 @@ module fsc_ring_node
   end
 
   // Byte stage with skid entry
-  assign advance = !ring_out_valid || ring_out_ready;
+  assign advance = !out_valid || ring_out_ready;
   assign out_valid_next = advance ? skid_valid || take : 1'b1;
   assign skid_valid_next = advance ? 1'b0 : skid_valid || take;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ring_in_ready <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
-      ring_out_valid <= out_valid_next;
+      out_valid <= out_valid_next;
       skid_valid <= skid_valid_next;
-      ring_in_ready <= !skid_valid_next;
+      in_ready <= !skid_valid_next;
     end
   end
+
+  assign ring_out_valid = ring_reset_n && out_valid;
+  assign ring_in_ready = ring_reset_n && in_ready;
 
   always_ff @(posedge ring_clk) begin
     if (advance) begin

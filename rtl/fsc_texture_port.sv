@@ -11,6 +11,7 @@ module fsc_texture_port
 (
   input  logic                               clk,
   input  logic                               reset_n,
+  input  logic                               port_reset_n,
   input  logic                               scan_en,
 
   input  logic                               request_beat_valid,
@@ -59,12 +60,18 @@ module fsc_texture_port
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       half_valid <= 1'b0;
-      tex_req_valid <= 1'b0;
       request_beat_ready <= 1'b0;
     end else begin
       half_valid <= half_valid_next;
-      tex_req_valid <= request_valid_next;
       request_beat_ready <= request_beat_ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !port_reset_n) begin
+      tex_req_valid <= 1'b0;
+    end else begin
+      tex_req_valid <= request_valid_next;
     end
   end
 
@@ -120,10 +127,16 @@ module fsc_texture_port
     if (!reset_n) begin
       return_beat_valid <= 1'b0;
       return_second <= 1'b0;
-      tex_ret_ready <= 1'b0;
     end else begin
       return_beat_valid <= return_valid_next;
       return_second <= return_second_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !port_reset_n) begin
+      tex_ret_ready <= 1'b0;
+    end else begin
       tex_ret_ready <= !(return_valid_next && !return_second_next);
     end
   end

@@ -13,6 +13,7 @@ module fsc_texture_router
 )(
   input  logic                                  clk,
   input  logic                                  reset_n,
+  input  logic                                  port_reset_n,
   input  logic                                  scan_en,
 
   input  logic [SEQUENCERS-1:0]                 seq_req_valid,
@@ -59,9 +60,15 @@ module fsc_texture_router
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         link_valid[p] <= 1'b0;
-        seq_req_ready[p] <= 1'b0;
       end else begin
         link_valid[p] <= link_valid_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || !port_reset_n) begin
+        seq_req_ready[p] <= 1'b0;
+      end else begin
         seq_req_ready[p] <= !link_valid_next;
       end
     end
@@ -228,7 +235,7 @@ module fsc_texture_router
     assign seq_ret_valid_next[p] = load[p] || seq_ret_valid[p] && !seq_ret_ready[p];
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!reset_n || !port_reset_n) begin
         seq_ret_valid[p] <= 1'b0;
       end else begin
         seq_ret_valid[p] <= seq_ret_valid_next[p];
