@@ -140,9 +140,40 @@ Static drop inside the block is limited to 3% per rail at 1.25 times the power o
 Reset
 -----
 
-``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are active low and asynchronous at the pin, but inside the block each is sampled by a two-flop synchronizer on the clock that it releases and then by one register per user (the four partitions and the top), so assertion and release are both synchronous. A reset takes effect on the third edge of its clock after the pin changes. ``ring_rst_n`` goes to both clocks, on ``ring_clk`` for the ring itself and on ``clk`` for the copies of the ring registers that the core reads.
+``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are active low and asynchronous at the pin, but inside the block each is sampled by a two-flop synchronizer on the clock that it releases and then by one register per user (the four partitions and the top), so assertion and release are both synchronous. Counting edge 1 as the first rising edge of that clock after the pin changes, the synchronizer's output changes on edge 2 and the users' registers on edge 3. The logic is therefore cleared on edge 4 after the pin falls, and edge 4 after it rises is its first normal edge. ``ring_rst_n`` goes to both clocks, on ``ring_clk`` for the ring itself and on ``clk`` for the copies of the ring registers that the core reads.
 
-Because of this the clocks must run while a reset is asserted, and a reset is not seen at all while its clock is stopped. ``rst_n`` must stay low for at least four ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk`` cycles. At power-up the testbench holds both low for 12 ``ring_clk`` cycles with both clocks running and releases ``ring_rst_n`` before ``rst_n``. The instruction store's contents are unknown after power-up, so the program is written with store writes before the first quad that runs it. A port whose ``_ready`` is high in the first cycle after a reset ends accepts a transfer in that cycle. A registered ready or valid at the ports follows the pin by the fifth ``clk`` edge after it changes (``laneN_result_ready`` is high from the fifth edge after ``rst_n`` rises).
+Because of this the clocks must run while a reset is asserted, and a reset is not seen at all while its clock is stopped. ``rst_n`` must stay low for at least four ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk`` cycles. Either reset may be released first. Outside a reset either clock may stop while the other runs, and ring writes cross once both run. At power-up the testbench holds both low for 12 ``ring_clk`` cycles with both clocks running and releases ``ring_rst_n`` before ``rst_n``. The instruction store's contents are unknown after power-up, so the program is written with store writes before the first quad that runs it.
+
+Every port closes one edge before the logic behind it is cleared. The top's port registers clear from the synchronizer's output, ``laneN_result_ready`` is the partition's core reset register itself, and ``laneN_operand_valid``, ``ring_in_ready`` and ``ring_out_valid`` are masked by their reset registers. The first table gives the edge, counted as above on the port's own clock, on which each port goes low after its pin falls and high again after it rises. A port that goes low on edge 3 can still take a transfer on edge 3, but none on a later edge while the pin is low, and a ready that rises on edge n can take its first transfer on edge n + 1. The second table says what each reset does inside the block and at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 12 28
+
+   * - Port
+     - Pin
+     - Low from
+     - High again from
+   * - ``quad_ready``, ``tex_ret_ready``
+     - ``rst_n``
+     - edge 3
+     - edge 4
+   * - ``laneN_result_ready``
+     - ``rst_n``
+     - edge 3
+     - edge 3
+   * - ``laneN_operand_valid``, ``shade_valid``, ``tex_req_valid``
+     - ``rst_n``
+     - edge 3
+     - when work produces them
+   * - ``ring_in_ready``
+     - ``ring_rst_n``
+     - edge 3
+     - edge 4
+   * - ``ring_out_valid``
+     - ``ring_rst_n``
+     - edge 3
+     - when a byte reaches it
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +183,10 @@ Because of this the clocks must run while a reset is asserted, and a reset is no
      - Inside the block
      - At the ports
    * - ``rst_n`` alone
-     - Every group, queue, buffer and pipeline stage is cleared, with the distributor's pairing and counters and the routers. The instruction store keeps its program and the ring keeps its settings. Each partition's generation advances by one as the reset begins, so lane results and texels of work issued before it are dropped when they return.
+     - Every group, queue, buffer and pipeline stage is cleared, with the distributor's pairing and counters and the routers. The instruction store keeps its program, but store writes that the intake has taken and not yet performed are dropped, so the program is written again after a core reset. The ring keeps its settings. Each partition's generation advances by one as the reset begins, so lane results and texels of work issued before it are dropped when they return.
      - ``quad_ready``, ``laneN_result_ready`` and ``tex_ret_ready`` are low, and so are ``laneN_operand_valid``, ``shade_valid`` and ``tex_req_valid``. The ring goes on.
    * - ``ring_rst_n`` alone
-     - Every ring register and its ``clk`` copy return to their defaults together, and a frame that has only half arrived is dropped. Groups in flight go on and the generation is unchanged.
+     - Every ring register and its ``clk`` copy return to their defaults together. Every byte still in the ring is dropped, so a frame can come back on ``ring_out`` without its data byte, and the ring master starts again with a header byte. Groups in flight go on and the generation is unchanged.
      - ``ring_in_ready`` and ``ring_out_valid`` are low. Core traffic goes on, with the ring settings at their defaults from the first cycle of the reset.
    * - both
      - All of the above, and the generation returns to 0.

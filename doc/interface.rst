@@ -30,9 +30,9 @@ Quad intake (north edge)
 Port                Dir   Width   Meaning
 =================== ===== ======= =========================================================================
 ``quad_valid``      in    1
-``quad_ready``      out   1
+``quad_ready``      out   1       registered. Low in core reset and while the intake's two-entry input stage is full
 ``quad_kind``       in    1       0 for a fragment quad, 1 for an instruction-store write
-``quad_pc``         in    10      quad: program start. Store write: address of the first of four instructions (bits 1:0 are ignored)
+``quad_pc``         in    10      quad: program start. The first quad of a pair is fragments 0 to 3 and its partner fragments 4 to 7, and the pair runs from the first quad's ``quad_pc``. Store write: address of the first of four instructions (bits 1:0 are ignored)
 ``quad_last``       in    1       quad: last quad of its batch. Ignored for a store write
 ``quad_data``       in    256     quad: bits 127:0 hold register r0 of fragments 0 to 3, bits 255:128 register r1 of fragments 0 to 3. Store write: instruction ``pc+i`` in bits ``[64i+63:64i]``
 =================== ===== ======= =========================================================================
@@ -52,8 +52,8 @@ Port                             Dir   Width   Meaning
 ``laneN_operand_register``       out   4       destination register
 ``laneN_operand_generation``     out   2       generation at issue
 ``laneN_operand_mask``           out   8       fragment mask of the group
-``laneN_result_valid``           in    1
-``laneN_result_ready``           out   1       high whenever the sequencer is out of reset
+``laneN_result_valid``           in    1       results may come back in any order, one cycle or more after their operands
+``laneN_result_ready``           out   1       high whenever the sequencer is out of core reset
 ``laneN_result_data``            in    256
 ``laneN_result_group``           in    4
 ``laneN_result_register``        in    4
@@ -189,7 +189,7 @@ Group end with a result outstanding                       Not reachable: END iss
 Ring write during a crossing                              Kept. The node marks a change pending, and its newest values cross after the acknowledge.
 Two quads of different batches                            Never paired. The last quad of a batch without a partner launches as a half group with mask 0x0F.
 Store write while a quad waits for its partner            The waiting quad launches as a half group first, then the write is held as above.
-Texture returns for different sequencers                  Order is free. Each goes to the sequencer named in its tag.
+Texture returns                                           Order is free, also within one sequencer, at any latency. Each goes to the sequencer named in its tag.
 Shaded results of different sequencers                    Order is free (round robin). One sequencer's results leave in issue order.
 Texture requests of different sequencers                  Order is free (round robin). One sequencer's requests leave in issue order.
 ========================================================= ==================================================================================================
@@ -204,4 +204,4 @@ core (``rst_n``)  ``quad_ready``, ``laneN_result_ready``, ``tex_ret_ready`` low;
 ring              ``ring_in_ready`` and ``ring_out_valid`` low. Core traffic goes on with the ring settings at their defaults from the first cycle of the reset.
 ================= ===================================================================================================================================
 
-The first cycle after a reset ends accepts a transfer on every port whose ``_ready`` is then high.
+The first cycle after a reset ends accepts a transfer on every port whose ``_ready`` is then high. The edge at which each of these ports follows its reset pin is given in the Integration document, section Reset.

@@ -51,8 +51,8 @@ Kind             Operation
 ================ ==============================================================================================================
 NOP              takes an issue slot and does nothing else
 ALU              reads the enabled sources and sends them to the lanes with the opcode. The lanes return a 256-bit result for the destination. A disabled source is sent as zero
-TEX              reads source 0 and sends it as the coordinates of a texture request. The texels are written to the destination. The group does not issue again until they are written
-EXPORT           reads source 0 and sends it on the shaded link with the export index and the group's fragment mask
+TEX              reads source 0, whatever the source enable, and sends it as the coordinates of a texture request. The texels are written to the destination. The group does not issue again until they are written
+EXPORT           reads source 0, whatever the source enable, and sends it on the shaded link with the export index and the group's fragment mask
 END              ends the group. It issues only when the group has nothing left in flight (see below)
 ================ ==============================================================================================================
 
@@ -61,8 +61,8 @@ Programs are straight-line code that ends with END. A loop in a workload is writ
 Group life cycle
 ----------------
 
-1. The quad distributor pairs two quads of one batch into a group, or launches the last quad of a batch alone as a half group with fragment mask 0x0F. It never pairs quads of different batches.
-2. It launches the group on the enabled sequencer with the most free slots whose ``quad_ready`` is high, the lowest number winning a tie. Free slots are counted from its own launches and the ``group_done_valid`` pulses. A sequencer's ``quad_ready`` is low while it is at its ring group limit.
+1. The quad distributor pairs two quads of one batch into a group, or launches the last quad of a batch alone as a half group with fragment mask 0x0F. It never pairs quads of different batches. The first quad of a pair is fragments 0 to 3 and its partner fragments 4 to 7, and the pair runs from the first quad's ``quad_pc``.
+2. It launches the group on the enabled sequencer with the most free slots whose ``quad_ready`` is high, the lowest number winning a tie. Free slots are ``GROUPS`` less the groups launched and not yet ended, whatever the group limit. A sequencer's ``quad_ready`` is low while it is at its ring group limit. A sequencer is passed over from the cycle in which its beat 0 is sent until the cycle after its beat 1 is accepted, so the next group goes to the next candidate.
 3. The launch is two beats on the partition's ``quad_`` link. Beat 0 reserves the lowest free slot and carries r0 of all eight fragments, beat 1 carries r1. Both writes go through the write buffers of banks 0 and 1. The scoreboard bits of r0 and r1 are set at launch and cleared as the writes reach the macros, so no instruction reads them early.
 4. The slot becomes active at beat 1. Its age is its launch order, and its fetch PC is the program start.
 5. The fetch unit refills the slot's two-entry instruction buffer. The selector issues its instructions in program order.
@@ -121,7 +121,7 @@ Three sources write registers: lane results, texture returns and launches. A lan
 Fetch
 ~~~~~
 
-The top's instruction store has four banks, bank ``pc[1:0]``. In each cycle a sequencer may read one bank only, named by its ``fetch_bank`` input, and the banks rotate so that a group fetching in order gets one instruction a cycle. The fetch unit picks, oldest first, an active group whose next fetch PC lies in that bank, whose buffer entries plus outstanding fetches are fewer than two, and which has not fetched its END. The instruction comes back ``FETCH_LATENCY`` (4) cycles later with its group, is decoded and enters the group's buffer. ``fetch_bank`` of sequencer p starts at (p + 1) mod 4 after reset and steps by one every cycle. A store write reaches the macros' input registers four cycles after it leaves the distributor, and ``fetch_req_ready`` is low for exactly the one cycle whose requests would meet it.
+The top's instruction store has four banks, bank ``pc[1:0]``. In each cycle a sequencer may read one bank only, named by its ``fetch_bank`` input, and the banks rotate so that a group fetching in order gets one instruction a cycle. The fetch unit picks, oldest first, an active group whose next fetch PC lies in that bank, whose buffer entries plus outstanding fetches are fewer than two, and which has not fetched its END. The instruction comes back ``FETCH_LATENCY`` (4) cycles later with its group, is decoded and enters the group's buffer. The fetch PC wraps from 1023 to 0. ``fetch_bank`` of sequencer p starts at (p + 1) mod 4 after reset and steps by one every cycle. A store write reaches the macros' input registers four cycles after it leaves the distributor, and ``fetch_req_ready`` is low for exactly the one cycle whose requests would meet it.
 
 Top units
 ---------
@@ -136,7 +136,7 @@ Unit                         Operation
 ``fsc_texture_port``         the block's texture port registers, placed at the east end of the row channel, and the other end of the two-beat link
 ``fsc_output_router``        round robin over the four shaded links, adding the sequencer. The shaded port and each partition's texture request and shaded links take one transfer every two cycles, which keeps every pin on a flop with no spare entry. The workloads need about 0.18 texture transfers a cycle in all
 ``fsc_ring_node``            the top's ring node, holding the sequencer enable
-``fsc_reset_sync``           synchronizes ``rst_n`` and ``ring_rst_n`` to both clocks. A reset, asserted or released, reaches the partitions and the top's own logic on the third edge of the destination clock after the pin changes
+``fsc_reset_sync``           synchronizes ``rst_n`` to ``clk`` and ``ring_rst_n`` to both clocks, each by two flops and then one register per user (the four partitions and the top). Counting from the pin change, the two flops' output changes on the second edge of the destination clock and each user's register on the third, so the logic is cleared, or leaves reset, on the fourth. The top's block port registers clear from the two-flop output, one edge ahead of the logic behind them
 ============================ ===================================================================================================
 
 Lane links pass through the top as wires, with a buffer at each block port and no register.
@@ -147,16 +147,16 @@ Resets
 =================================== ============================================================================================================================
 Reset                               Effect
 =================================== ============================================================================================================================
-core reset alone (``rst_n``)        clears every group, queue, buffer and pipeline stage, the distributor's pairing and counters, and the routers. The instruction store keeps its contents and the ring keeps its settings. The generation advances by one when the reset ends
+core reset alone (``rst_n``)        clears every group, queue, buffer and pipeline stage, the distributor's pairing and counters, and the routers. The instruction store keeps its contents, but store writes that the intake has taken and not yet performed are dropped, so the program is written again after a core reset. The ring keeps its settings. The generation advances by one in the first cycle of the reset
 ring reset alone (``ring_rst_n``)   returns every ring register and its ``clk`` copy to the default, together (``config_reset_n``). Groups in flight go on. The generation is unchanged
 both                                everything above, and the generation returns to 0
 =================================== ============================================================================================================================
 
-The generation is two bits kept by each partition. It is 0 while both resets are asserted. Otherwise it advances by one in the first cycle of each core reset, so a return of older work cannot match it from the first cycle after the reset on. After a core reset alone the lanes and the texture unit may still return work issued before it, which carries the older generation and is dropped.
+The generation is two bits kept by each partition. It is 0 while both resets are asserted, and after power-up and after both resets it is still 0, whichever reset is released first. Because it advances at the start of a core reset, a return of older work cannot match it from the first cycle after the reset on. After a core reset alone the lanes and the texture unit may still return work issued before it, which carries the older generation and is dropped.
 
 The texture unit is shared across the die and is not reset with the cluster. Both resets together are therefore asserted only at power-up, or once the lanes and the texture unit hold no work of this cluster, since the generation returns to 0 and old texels could match it again. For the same reason at most three core resets may begin within the texture unit's longest return time.
 
-``rst_n`` must stay low for at least four ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk`` cycles, so that every synchronizer sees the reset.
+``rst_n`` must stay low for at least four ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk`` cycles, so that every synchronizer sees the reset. Between two core resets ``rst_n`` must be high for at least one ``clk`` cycle, and each reset then advances the generation.
 
 Each clock gate's enable includes its domain's reset, so a synchronous reset reaches the flops behind a closed gate.
 
@@ -165,9 +165,9 @@ Clock gating and the ring
 
 Each group slot has a clock gate, enabled while the slot is active or being launched, and each bank one, enabled by the bank's read or write. A ring permission only allows an idle slot or bank to stop its clock: the gate enable is the unit's activity, or the reset, or a cleared permission. A lower group limit only stops new launches.
 
-Before a sequencer's group limit is set to 0, its bit in the top's sequencer enable must be cleared, or a launch already sent to it waits and holds up the intake.
+When a sequencer's group limit is set to 0, its bit in the top's sequencer enable must be cleared, and the frame that writes the limit sent only after the frame that clears the enable has come back on ``ring_out``. Otherwise a launch already sent to the sequencer waits and holds up the intake.
 
-The ring node keeps its registers on ``ring_clk``. Any write to a present register starts a crossing, even with an unchanged value, and a read returns the value before the frame. A ring reset drops a frame that has only half arrived, so the ring master starts again with a header byte. A change marks the node pending. When no crossing is in progress, the node copies all its registers into a holding register and toggles a request, which is synchronized into ``clk``. The ``clk`` side loads its copy from the holding register and toggles an acknowledge back. The ring registers and the ``clk`` copies are reset together by the ring reset, on ``ring_reset_n`` and ``config_reset_n``.
+The ring node keeps its registers on ``ring_clk``. Any write to a present register starts a crossing, even with an unchanged value, and a read returns the value before the frame. A ring reset drops every byte still in the ring, so a frame can come back on ``ring_out`` without its data byte, and the ring master starts again with a header byte. A change marks the node pending. When no crossing is in progress, the node copies all its registers into a holding register and toggles a request, which is synchronized into ``clk``. The ``clk`` side loads its copy from the holding register and toggles an acknowledge back. The ring registers and the ``clk`` copies are reset together by the ring reset, on ``ring_reset_n`` and ``config_reset_n``.
 
 Bench lanes and texture unit
 ----------------------------
