@@ -51,7 +51,13 @@ add_pdn_connect -grid banks_right -layers {M5 M6}
 # below its pins (seq-ir-2). Global routing sends about 26 wires across the
 # column on M5 against its 174 tracks, so the 12 tracks that the wider
 # straps take are spare.
+#
+# At this width the kit's wide power via rule, or an array of three default
+# vias, joins each 96 nm macro rail with an M4 patch 216 nm wide and 96 nm
+# tall, which breaks M4.W.3 (no even multiple of the minimum width across a
+# short shape). Two default vias, as on the banks' narrower straps, leave a
+# patch 104 nm wide and 24 nm tall.
 define_pdn_grid -name queue -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo $halo
 add_pdn_stripe -grid queue -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.35
-add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M4 M5} -dont_use_vias M5_M4widePWR0p864 -max_columns 2
 add_pdn_connect -grid queue -layers {M5 M6}
