@@ -79,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=ring",
-      "+test=program_write"
+      "+test=program_write",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/spec.rst",

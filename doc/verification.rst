@@ -1,7 +1,16 @@
 Verification
 ============
 
-The top-level testbench (``tb/``) drives the cluster from its ports and checks every shaded result, texture request and ring read against the reference model (``model/``). Its eleven runs are listed in the design descriptions under ``designs/``, and the sign-off command runs them at both levels, with the partition tested where it stands as ``dut.u_seq0`` to ``dut.u_seq3``. Together they simulate in about 6 s.
+The top-level testbench (``tb/``) drives the cluster from its ports and checks every shaded result, texture request and ring read against the reference model (``model/``). Its twelve runs are listed in the design descriptions under ``designs/``, and the sign-off command runs them at both levels, with the partition tested where it stands as ``dut.u_seq0`` to ``dut.u_seq3``. Together they simulate in about 6 s.
+
+Ports at a reset edge
+---------------------
+
+``+test=reset_edge`` checks the ports on the edges where a reset takes hold. The logic sees each reset pin through three registers, so it is in reset from the fourth edge after the pin falls up to the third edge after it rises, and on those edges the bench requires every ready and valid of the logic's ports to be low. An error names the port, the edge counted from the pin change, and whether a transfer took place. The other runs check the same ports only from the fifth edge on.
+
+The run has four rounds, with the pins low for 4 to 14 cycles. In each round a core reset comes in mid-traffic while the shaded and texture sinks hold a result and a request at the ports, and the sinks open again just before the fourth edge. The lanes and the texture unit offer older work there, and two quads are raised. A second core reset on an idle block meets a pair of quads of one batch, whose first quad is raised just before the fourth edge. If that quad is taken and lost, its partner runs alone, and the bench reports a half group shaded from a pair as well as the scoreboard's mismatch. A ring reset follows, with bytes waiting at ``ring_out`` and a new header raised at ``ring_in`` just before the fourth ``ring_clk`` edge. The run fails if any of these offers never met its edge.
+
+On the RTL of commit cab838f the run fails on ``quad_ready``, ``tex_ret_ready``, ``shade_valid`` and ``tex_req_valid`` on the fourth ``clk`` edge after ``rst_n`` falls, and on ``ring_in_ready`` and ``ring_out_valid`` on the fourth ``ring_clk`` edge after ``ring_rst_n`` falls. These are port registers that the reset clears on that edge, so each still shows its value from before the reset. The lane ports are gated by the reset and pass.
 
 Mutants and coverage
 --------------------

@@ -21,6 +21,15 @@ module fsc_cluster_tb;
   // Ring hop of each sequencer: the ring runs top, u_seq0, u_seq1, u_seq3, u_seq2
   localparam int SEQUENCER_HOP[SEQUENCERS] = '{1, 2, 4, 3};
 
+  // Pair program of the reset edge runs: export r0 under an index of its own
+  localparam logic [PC_BITS-1:0] PAIR_PC = 10'd0;
+  localparam logic [7:0] PAIR_INDEX = 8'h31;
+
+  // Data byte of the reset edge runs' ring reads. It is itself a read header
+  // (top node, unlisted register 15), so a byte stream that slips by one
+  // after a lost header still only reads and leaves the settings alone.
+  localparam logic [7:0] RING_FILLER = 8'h1F;
+
   // Clocks
   real period_ns;
   logic clk;
@@ -612,6 +621,104 @@ module fsc_cluster_tb;
     ring_in_valid <= ring_presenting;
     ring_in_data <= ring_current;
     ring_out_ready <= $urandom_range(0, 99) < ring_ready_percent;
+  end
+
+  // Ports across a reset edge. The logic sees each pin through three
+  // registers, so it is in reset from the fourth edge after the pin falls up
+  // to the third edge after it rises, and no ready or valid of its ports may
+  // be high on those edges. The general checks above start one edge later.
+  bit edge_checks;
+  logic [2:0] core_pin_seen;
+  logic core_pin_last;
+  int core_pin_edges;
+  logic [2:0] ring_pin_seen;
+  logic ring_pin_last;
+  int ring_pin_edges;
+
+  // Offers and traffic that met a reset's third or fourth edge
+  int reached[string];
+
+  // Shaded results of the pair program
+  int pair_full_shades;
+  int pair_half_shades;
+
+  initial begin
+    edge_checks = 0;
+    core_pin_seen = '0;
+    core_pin_last = 1'b0;
+    core_pin_edges = 0;
+    ring_pin_seen = '0;
+    ring_pin_last = 1'b0;
+    ring_pin_edges = 0;
+    pair_full_shades = 0;
+    pair_half_shades = 0;
+  end
+
+  function automatic void held_off(string port, logic high, logic taken, string pin, logic pin_level, int edges);
+    string text;
+    if (high !== 1'b1)
+      return;
+    text = $sformatf("cycle %0d: %s high on edge %0d after %s %s", cycle, port, edges, pin, pin_level ? "rose" : "fell");
+    if (taken === 1'b1)
+      text = {text, ", transfer taken"};
+    scoreboard.error(text, {"held off ", port});
+  endfunction
+
+  function automatic void reach(string name, logic high);
+    if (high === 1'b1)
+      reached[name] = reached.exists(name) ? reached[name] + 1 : 1;
+  endfunction
+
+  always @(posedge clk) begin
+    core_pin_edges = (rst_n === core_pin_last) ? core_pin_edges + 1 : 1;
+    core_pin_last = rst_n;
+
+    if (edge_checks && !rst_n && core_pin_edges == 3) begin
+      reach("shade_valid", shade_valid);
+      reach("tex_req_valid", tex_req_valid);
+    end
+    if (edge_checks && !rst_n && core_pin_edges == 4) begin
+      reach("quad_valid", quad_valid);
+      reach("tex_ret_valid", tex_ret_valid);
+      for (int s = 0; s < SEQUENCERS; s++)
+        reach("lane_result_valid", lane_result_valid[s]);
+    end
+
+    if (edge_checks && core_pin_seen[2] === 1'b0) begin
+      held_off("quad_ready", quad_ready, quad_valid, "rst_n", rst_n, core_pin_edges);
+      held_off("tex_ret_ready", tex_ret_ready, tex_ret_valid, "rst_n", rst_n, core_pin_edges);
+      held_off("shade_valid", shade_valid, shade_ready, "rst_n", rst_n, core_pin_edges);
+      held_off("tex_req_valid", tex_req_valid, tex_req_ready, "rst_n", rst_n, core_pin_edges);
+      for (int s = 0; s < SEQUENCERS; s++) begin
+        held_off($sformatf("lane%0d_operand_valid", s), lane_operand_valid[s], 1'b1, "rst_n", rst_n, core_pin_edges);
+        held_off($sformatf("lane%0d_result_ready", s), lane_result_ready[s], lane_result_valid[s], "rst_n", rst_n,
+                 core_pin_edges);
+      end
+    end
+    core_pin_seen = {core_pin_seen[1:0], rst_n};
+
+    if (shade_valid && shade_ready && shade_index == PAIR_INDEX) begin
+      if (shade_mask == 8'h0F)
+        pair_half_shades++;
+      else
+        pair_full_shades++;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    ring_pin_edges = (ring_rst_n === ring_pin_last) ? ring_pin_edges + 1 : 1;
+    ring_pin_last = ring_rst_n;
+
+    if (edge_checks && !ring_rst_n && ring_pin_edges == 3)
+      reach("ring_out_valid", ring_out_valid);
+    if (edge_checks && !ring_rst_n && ring_pin_edges == 4)
+      reach("ring_in_valid", ring_in_valid);
+
+    if (edge_checks && ring_pin_seen[2] === 1'b0) begin
+      held_off("ring_in_ready", ring_in_ready, ring_in_valid, "ring_rst_n", ring_rst_n, ring_pin_edges);
+      held_off("ring_out_valid", ring_out_valid, ring_out_ready, "ring_rst_n", ring_rst_n, ring_pin_edges);
+    end
+    ring_pin_seen = {ring_pin_seen[1:0], ring_rst_n};
   end
 
   // Test sequence helpers
@@ -1250,6 +1357,183 @@ module fsc_cluster_tb;
     ring_settle();
   endtask
 
+  // Core reset with the offers left at the ports. Just before the fourth
+  // edge the shaded and texture sinks open again, the lanes and the texture
+  // unit offer work from before the reset, and a batch of two quads is
+  // raised, so that whatever the cluster still takes on that edge goes into
+  // logic that is being cleared.
+  task automatic core_reset_held(int cycles, logic [PC_BITS-1:0] pc);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    scoreboard.generation = scoreboard.generation + 1'b1;
+
+    // Lane results held back, so that some are left for the fourth edge
+    lanes[0].u_lane.delay_pending(cycle + cycles + 250, 250, 0);
+    lanes[1].u_lane.delay_pending(cycle + cycles + 250, 250, 0);
+    lanes[2].u_lane.delay_pending(cycle + cycles + 250, 250, 0);
+    lanes[3].u_lane.delay_pending(cycle + cycles + 250, 250, 0);
+    clocks(2);
+
+    // Offers for the fourth edge
+    shade_ready_percent = 100;
+    tex_ready_percent = 100;
+    lanes[0].u_lane.delay_pending(cycle + cycles + 250, 250, 1);
+    lanes[1].u_lane.delay_pending(cycle + cycles + 250, 250, 1);
+    lanes[2].u_lane.delay_pending(cycle + cycles + 250, 250, 1);
+    lanes[3].u_lane.delay_pending(cycle + cycles + 250, 250, 1);
+    u_texture.delay_pending(cycle + cycles + 250, 250);
+    queue_batch(pc, 2);
+    clocks(1);
+
+    // Whatever was taken up to the third edge is cleared on the fourth
+    scoreboard.cancel_all();
+    clocks(cycles - 3);
+    rst_n <= 1'b1;
+
+    // The quad still offered goes in the first cycle that quad_ready is high
+    watch_release = 1;
+    release_ready_cycle = -1;
+    release_accept_cycle = -1;
+    clocks(40);
+    watch_release = 0;
+    if (release_ready_cycle < 0 || release_accept_cycle != release_ready_cycle)
+      scoreboard.error($sformatf("quad held across a core reset: quad_ready first high at cycle %0d, first quad taken at cycle %0d",
+                                 release_ready_cycle, release_accept_cycle));
+  endtask
+
+  // Ring reset alone. Frames wait at ring_out, which the master does not
+  // take until just before the fourth edge, when a new header is also raised
+  // at ring_in.
+  task automatic ring_reset_held(int cycles);
+    ring_drain(400);
+    ring_ready_percent = 0;
+    for (int s = 0; s < 3; s++)
+      ring_frame(SEQUENCER_HOP[s], 1, RING_GROUP_LIMIT, RING_FILLER);
+    for (int i = 0; i < 200 && !(ring_out_valid && ring_send.size() == 0 && !ring_presenting); i++)
+      @(negedge ring_clk);
+    repeat (4) @(negedge ring_clk);
+
+    ring_rst_n <= 1'b0;
+    ring_expect = {};
+    ring_second_byte = 0;
+    ring_defaults();
+    repeat (2) @(negedge ring_clk);
+
+    // Offers for the fourth edge
+    ring_ready_percent = 100;
+    ring_frame(TOP_HOP, 1, RING_SEQUENCER_ENABLE, RING_FILLER);
+    repeat (cycles - 2) @(negedge ring_clk);
+    ring_rst_n <= 1'b1;
+    ring_drain(400);
+  endtask
+
+  // Like wait_done, but groups left open are reported and dropped, so that
+  // the rounds after a lost quad still run
+  task automatic settle_round(int timeout, string when);
+    for (int i = 0; i < timeout && !(intake_idle() && scoreboard.idle()); i++)
+      clocks(1);
+    if (!(intake_idle() && scoreboard.idle())) begin
+      scoreboard.report_open(4);
+      scoreboard.error($sformatf("cycle %0d: %s: %0d groups still open after %0d cycles",
+                                 cycle, when, scoreboard.open.size(), timeout), "open group");
+      scoreboard.cancel_all();
+    end
+  endtask
+
+  // Like ring_wait, but frames that never come back are reported and forgotten
+  task automatic ring_drain(int timeout);
+    for (int i = 0; i < timeout && (ring_send.size() > 0 || ring_presenting || ring_expect.size() > 0); i++)
+      @(negedge ring_clk);
+    if (ring_send.size() > 0 || ring_presenting || ring_expect.size() > 0) begin
+      scoreboard.error($sformatf("cycle %0d: %0d ring frames did not come back", cycle, ring_expect.size()), "ring");
+      ring_flush = 1;
+      @(negedge ring_clk);
+    end
+  endtask
+
+  // Older work must be back before the next core reset, since the two-bit
+  // generation allows at most three resets within one return time
+  task automatic wait_stale(int timeout);
+    for (int i = 0; i < timeout && stale_work() != 0; i++)
+      clocks(1);
+    if (stale_work() != 0)
+      scoreboard.error($sformatf("cycle %0d: %0d stale lane or texture returns never taken", cycle, stale_work()));
+  endtask
+
+  task automatic run_reset_edge();
+    program_t shader;
+    logic [PC_BITS-1:0] pcs[$];
+    int core_cycles[4] = '{4, 9, 14, 6};
+    int pair_cycles[4] = '{14, 4, 11, 7};
+    int ring_cycles[4] = '{4, 14, 7, 10};
+    string offers[$];
+    start_run();
+    edge_checks = 1;
+
+    // The pair program, and programs with texture fetches and exports
+    shader = {};
+    shader.push_back(export_register(0, PAIR_INDEX));
+    shader.push_back(end_program());
+    queue_program(PAIR_PC, shader);
+    for (int i = 1; i <= 5; i++) begin
+      random_program($urandom_range(20, 40), 30, 1, shader);
+      queue_program(PC_BITS'(96 * i), shader);
+      pcs.push_back(PC_BITS'(96 * i));
+    end
+    long_lived_program(16, shader);
+    queue_program(10'd640, shader);
+    pcs.push_back(10'd640);
+    wait_intake(2000);
+
+    for (int round = 0; round < 4; round++) begin
+      $display("cycle %0d: round %0d, core reset of %0d cycles in traffic, pair across %0d, ring reset of %0d",
+               cycle, round, core_cycles[round], pair_cycles[round], ring_cycles[round]);
+
+      // Core reset in mid-traffic, shaded results and texture requests held by stalled sinks
+      wait_stale(2000);
+      fork
+        feed_random(pcs, 10, 5);
+        begin
+          clocks(200);
+          shade_ready_percent = 0;
+          for (int i = 0; i < 300 && !shade_valid; i++)
+            clocks(1);
+          tex_ready_percent = 0;
+          for (int i = 0; i < 300 && !(tex_req_valid && u_texture.outstanding() >= 3 && lane_work() >= 2); i++)
+            clocks(1);
+          core_reset_held(core_cycles[round], pcs[round % pcs.size()]);
+        end
+      join
+      settle_round(8000, "after a core reset in traffic");
+
+      // Pair on an idle block, its first quad raised just before the fourth edge
+      pair_full_shades = 0;
+      pair_half_shades = 0;
+      core_reset_held(pair_cycles[round], PAIR_PC);
+      settle_round(1000, "after the pair");
+      if (pair_full_shades != 1 || pair_half_shades != 0)
+        scoreboard.error($sformatf("cycle %0d: pair held across a core reset of %0d cycles shaded as %0d full and %0d half groups, expected one full group",
+                                   cycle, pair_cycles[round], pair_full_shades, pair_half_shades), "pair");
+
+      // Ring reset alone while core traffic goes on
+      fork
+        feed_random(pcs, 6, 5);
+        ring_reset_held(ring_cycles[round]);
+      join
+      settle_round(8000, "after a ring reset");
+    end
+
+    // Each offer and each held output met its edge at least once
+    offers = '{"quad_valid", "tex_ret_valid", "lane_result_valid", "ring_in_valid", "shade_valid", "tex_req_valid", "ring_out_valid"};
+    foreach (offers[i])
+      if (reached.exists(offers[i]))
+        $display("%s high on the reset edge under test %0d times", offers[i], reached[offers[i]]);
+      else
+        scoreboard.error($sformatf("%s never met the reset edge under test", offers[i]), "reach");
+    wait_done(20000);
+    ring_wait(400);
+  endtask
+
   // Watchdog
   longint watchdog_cycles;
 
@@ -1284,6 +1568,7 @@ module fsc_cluster_tb;
       "reset_ring": run_reset_ring();
       "ring": run_ring();
       "program_write": run_program_write();
+      "reset_edge": run_reset_edge();
       default: scoreboard.error($sformatf("unknown test %s", test));
     endcase
     $display("%0d groups completed, %0d cancelled by resets, %0d quads and store writes taken, %0d ring frames back, %0d cycles",
