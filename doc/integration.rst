@@ -217,7 +217,7 @@ The chain file of each level has one line a chain with four numbers: the chain, 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``, with a ``MANIFEST`` that names the inputs and gives each file's path, size in bytes and MD5. It reads the final databases (``6_final.*`` of each level) and the routed partition's views, and stops with a list of the inputs that are missing. It never starts a flow stage. Each input is a make variable (``HANDOFF_SEQ_ODB``, ``HANDOFF_CLUSTER_SPEF`` and so on), so the same rules can run on an earlier stage, and an empty SPEF variable has the wires estimated from placement. ``make handoff-fault`` plants a missing GDS, a partition LEF without its ``VSS`` pin, and constraints that give the clock port a driving cell, and each must stop the hand-off for its own reason.
+``make handoff`` writes the views of both levels into ``build/handoff/``, with a ``MANIFEST`` that names the inputs and gives each file's path, size in bytes and MD5. It reads the final databases (``6_final.*`` of each level) and the routed partition's views, and stops with a list of the inputs that are missing. It never starts a flow stage. Each input is a make variable (``HANDOFF_SEQ_ODB``, ``HANDOFF_CLUSTER_SPEF`` and so on), so the same rules can run on an earlier stage, and an empty SPEF variable has the wires estimated from placement. ``make handoff-fault`` plants a missing GDS, a partition LEF without its ``VSS`` pin, constraints that give the clock port a driving cell, and a block LEF without its ``VSS`` pin and one without its ``clk`` pin, and each must stop the hand-off for its own reason.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +227,8 @@ Hand-off views
      - Use
    * - ``fsc_cluster/fsc_cluster.gds``
      - The block's layout for chip assembly, with the partitions merged in. The SRAM macros are empty cells, since the kit has abstracts of them only, so chip DRC and LVS must take them as black boxes.
+   * - ``fsc_cluster/fsc_cluster.lef``
+     - The block's abstract for chip placement, with its signal pins, its ``VDD`` and ``VSS`` pins on the M9 straps and obstructions over the whole outline on every layer that it uses. Its rule fails when either supply pin is missing or has no shape on M9, or when a signal port of the database has no pin.
    * - ``fsc_cluster/fsc_cluster_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - Timing models of the block at SS, FF and TT, for chip timing.
    * - ``fsc_cluster/fsc_cluster.v``

@@ -58,21 +58,25 @@ $(eval $(call handoff_copy,$(HANDOFF_SEQ)/fsc_seq.v,$(HANDOFF_SEQ_NETLIST)))
 $(eval $(call handoff_copy,$(HANDOFF_SEQ)/fsc_seq.spef,$(HANDOFF_SEQ_SPEF)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_SEQ)/fsc_seq_$(corner).lib,$(HANDOFF_SEQ_VIEWS)/fsc_seq_$(corner).lib)))
 
-# The top's M7 straps land on the partition's supply pins, so the abstract
-# must carry VDD and VSS with shapes on M6
-HANDOFF_SUPPLY_LAYER = M6
-
-$(HANDOFF_SEQ)/fsc_seq.lef: $(call handoff_input,$(HANDOFF_SEQ_LEF))
-	@mkdir -p $(@D)
+# $(call handoff_supply_pins,LEF,LAYER): VDD of use POWER and VSS of use
+# GROUND, each with shapes on LAYER
+define handoff_supply_pins
 	@for supply in VDD:POWER VSS:GROUND; do \
 	  pin=$${supply%:*}; \
 	  use=$${supply#*:}; \
-	  block=$$(sed -n "/^ *PIN $$pin *$$/,/^ *END $$pin *$$/p" $<); \
-	  shapes=$$(echo "$$block" | awk '$$1 == "LAYER" {layer = $$2} $$1 == "RECT" && layer == "$(HANDOFF_SUPPLY_LAYER)" {count++} END {print count + 0}'); \
-	  echo "$$block" | grep -q "USE $$use ;" || { echo "HANDOFF no $$pin pin of use $$use in $<"; exit 1; }; \
-	  test $$shapes -gt 0 || { echo "HANDOFF $$pin pin without a shape on $(HANDOFF_SUPPLY_LAYER) in $<"; exit 1; }; \
-	  echo "HANDOFF $$pin pin, use $$use, $$shapes shapes on $(HANDOFF_SUPPLY_LAYER)"; \
+	  block=$$(sed -n "/^ *PIN $$pin *$$/,/^ *END $$pin *$$/p" $(1)); \
+	  shapes=$$(echo "$$block" | awk '$$1 == "LAYER" {layer = $$2} $$1 == "RECT" && layer == "$(2)" {count++} END {print count + 0}'); \
+	  echo "$$block" | grep -q "USE $$use ;" || { echo "HANDOFF no $$pin pin of use $$use in $(1)"; exit 1; }; \
+	  test $$shapes -gt 0 || { echo "HANDOFF $$pin pin without a shape on $(2) in $(1)"; exit 1; }; \
+	  echo "HANDOFF $$pin pin, use $$use, $$shapes shapes on $(2)"; \
 	done
+endef
+
+# The top's M7 straps land on the partition's supply pins, so the abstract
+# must carry VDD and VSS with shapes on M6
+$(HANDOFF_SEQ)/fsc_seq.lef: $(call handoff_input,$(HANDOFF_SEQ_LEF))
+	@mkdir -p $(@D)
+	$(call handoff_supply_pins,$<,M6)
 	cp $< $@
 
 # Scan chains as the database holds them
@@ -104,6 +108,29 @@ HANDOFF_CLUSTER = $(HANDOFF_DIR)/fsc_cluster
 $(eval $(call handoff_copy,$(HANDOFF_CLUSTER)/fsc_cluster.gds,$(HANDOFF_CLUSTER_GDS)))
 $(eval $(call handoff_copy,$(HANDOFF_CLUSTER)/fsc_cluster.v,$(HANDOFF_CLUSTER_NETLIST)))
 $(eval $(call handoff_copy,$(HANDOFF_CLUSTER)/fsc_cluster.spef,$(HANDOFF_CLUSTER_SPEF)))
+
+# Abstract of the top for chip placement, and its signal ports as the
+# database holds them. The chip's bumps land on the M9 straps, so the
+# abstract must carry VDD and VSS with shapes on M9, and a pin for every
+# signal port.
+HANDOFF_CLUSTER_ABSTRACT ?= $(HANDOFF_DIR)/work/fsc_cluster/fsc_cluster.lef
+HANDOFF_CLUSTER_PORTS ?= $(HANDOFF_DIR)/work/fsc_cluster/ports.txt
+
+$(HANDOFF_DIR)/work/fsc_cluster/fsc_cluster.lef $(HANDOFF_DIR)/work/fsc_cluster/ports.txt &: \
+  $(call handoff_input,$(HANDOFF_CLUSTER_ODB)) flow/handoff_abstract.tcl flow/abstract_outline.tcl
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$(HANDOFF_CLUSTER_ODB) HANDOFF_LEF=$(@D)/fsc_cluster.lef HANDOFF_PORTS=$(@D)/ports.txt \
+	  $(HANDOFF_OPENROAD) flow/handoff_abstract.tcl > $(@D)/abstract.log 2>&1 || $(call handoff_log,$(@D)/abstract.log)
+
+$(HANDOFF_CLUSTER)/fsc_cluster.lef: $(HANDOFF_CLUSTER_ABSTRACT) $(HANDOFF_CLUSTER_PORTS)
+	@mkdir -p $(@D)
+	$(call handoff_supply_pins,$<,M9)
+	@test -s $(HANDOFF_CLUSTER_PORTS) || { echo "HANDOFF no signal port in $(HANDOFF_CLUSTER_PORTS)"; exit 1; }
+	@missing=$$(LC_ALL=C comm -23 <(LC_ALL=C sort $(HANDOFF_CLUSTER_PORTS)) <(awk '$$1 == "PIN" {print $$2}' $< | LC_ALL=C sort)); \
+	if test -n "$$missing"; then \
+	  echo "$$missing" | sed "s|^|HANDOFF signal port |; s|$$| without a pin in $<|"; exit 1; fi
+	@echo "HANDOFF $$(wc -l < $(HANDOFF_CLUSTER_PORTS)) signal ports, each with a pin"
+	cp $< $@
 
 # Constraints of the top's timing model: the flow's, with the partition
 # model's 70 ps input transition in place of the driving cells, which
@@ -156,7 +183,7 @@ $(HANDOFF_CLUSTER_SDC): $(HANDOFF_CLUSTER)/fsc_cluster.%.sdc: constraints/fsc_cl
 HANDOFF_FILES = \
   $(foreach kind,gds lef v spef func.sdc shift.sdc chains.txt,$(HANDOFF_SEQ)/fsc_seq.$(kind)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SEQ)/fsc_seq_$(corner).lib) \
-  $(foreach kind,gds v spef func.sdc shift.sdc chains.txt,$(HANDOFF_CLUSTER)/fsc_cluster.$(kind)) \
+  $(foreach kind,gds lef v spef func.sdc shift.sdc chains.txt,$(HANDOFF_CLUSTER)/fsc_cluster.$(kind)) \
   $(HANDOFF_CLUSTER_MODELS)
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
@@ -179,11 +206,12 @@ handoff-inputs:
 	exit $$missing
 
 # Planted faults, each of which must stop the hand-off for its own reason:
-# the top's GDS missing, the partition's LEF without its VSS pin, and top
-# constraints that give the clock port a driving cell of its own
+# the top's GDS missing, the partition's LEF without its VSS pin, top
+# constraints that give the clock port a driving cell of its own, and the
+# top's abstract without its VSS pin and without its clk pin
 HANDOFF_FAULT = $(HANDOFF_DIR)/fault
 
-handoff-fault:
+handoff-fault: $(HANDOFF_CLUSTER_ABSTRACT) $(HANDOFF_CLUSTER_PORTS)
 	@mkdir -p $(HANDOFF_FAULT)
 	! $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_FAULT)/missing \
 	  HANDOFF_CLUSTER_GDS=$(HANDOFF_FAULT)/missing.gds > $(HANDOFF_FAULT)/missing.log 2>&1
@@ -196,3 +224,11 @@ handoff-fault:
 	! $(MAKE) --no-print-directory $(HANDOFF_FAULT)/sdc/work/fsc_cluster.model.sdc HANDOFF_DIR=$(HANDOFF_FAULT)/sdc \
 	  HANDOFF_CLUSTER_FLOW_SDC=$(HANDOFF_FAULT)/flow.sdc > $(HANDOFF_FAULT)/sdc.log 2>&1
 	grep -q '^HANDOFF $(HANDOFF_FAULT)/sdc/work/fsc_cluster.model.sdc keeps a driving cell' $(HANDOFF_FAULT)/sdc.log
+	sed '/^ *PIN VSS *$$/,/^ *END VSS *$$/d' $(HANDOFF_CLUSTER_ABSTRACT) > $(HANDOFF_FAULT)/cluster_no_vss.lef
+	! $(MAKE) --no-print-directory $(HANDOFF_FAULT)/cluster_vss/fsc_cluster/fsc_cluster.lef HANDOFF_DIR=$(HANDOFF_FAULT)/cluster_vss \
+	  HANDOFF_CLUSTER_ABSTRACT=$(HANDOFF_FAULT)/cluster_no_vss.lef HANDOFF_CLUSTER_PORTS=$(HANDOFF_CLUSTER_PORTS) > $(HANDOFF_FAULT)/cluster_vss.log 2>&1
+	grep -qx 'HANDOFF no VSS pin of use GROUND in $(HANDOFF_FAULT)/cluster_no_vss.lef' $(HANDOFF_FAULT)/cluster_vss.log
+	sed '/^ *PIN clk *$$/,/^ *END clk *$$/d' $(HANDOFF_CLUSTER_ABSTRACT) > $(HANDOFF_FAULT)/cluster_no_clk.lef
+	! $(MAKE) --no-print-directory $(HANDOFF_FAULT)/cluster_clk/fsc_cluster/fsc_cluster.lef HANDOFF_DIR=$(HANDOFF_FAULT)/cluster_clk \
+	  HANDOFF_CLUSTER_ABSTRACT=$(HANDOFF_FAULT)/cluster_no_clk.lef HANDOFF_CLUSTER_PORTS=$(HANDOFF_CLUSTER_PORTS) > $(HANDOFF_FAULT)/cluster_clk.log 2>&1
+	grep -qx 'HANDOFF signal port clk without a pin in $(HANDOFF_FAULT)/cluster_no_clk.lef' $(HANDOFF_FAULT)/cluster_clk.log

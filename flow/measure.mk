@@ -1,4 +1,5 @@
-# Flat timing and clock tree measures across both levels, included by flow/flow.mk
+# Flat timing, clock tree and SLVT share measures across both levels,
+# included by flow/flow.mk
 
 MEASURE_DIR ?= build/measure
 MEASURE_THREADS ?= 2
@@ -85,3 +86,37 @@ clock-tree-fault: $(MEASURE_INPUTS) scripts/clock_tree.tcl scripts/flat_timing.t
 	tail -n 1 $(MEASURE_DIR)/clock_late_branch_slow.log | grep -qx 'CLOCK FAIL'
 	grep -q '^FAIL CLOCK slow clk u_seq2 pin=' $(MEASURE_DIR)/clock_late_branch_slow.log
 	! grep -q '^FAIL CLOCK slow clk u_seq0 pin=' $(MEASURE_DIR)/clock_late_branch_slow.log
+
+# SLVT share of each level's own cells, the partitions at the top being
+# abstracts. The databases are not prerequisites, so that a missing one
+# fails the measure and never starts a flow stage.
+SLVT_LIMIT = 28
+SEQ_SLVT_ODB ?= build/fsc_seq/results/$(SEQ_MEASURE_STAGE).odb
+CLUSTER_SLVT_ODB ?= build/fsc_cluster/results/$(CLUSTER_MEASURE_STAGE).odb
+SLVT_OPENROAD = timeout $(MEASURE_TIMEOUT) openroad -no_init -no_splash -threads $(MEASURE_THREADS) -exit
+
+# $(call slvt_run,NAME,DATABASES,SETTINGS): into NAME.log, whose last line is the verdict
+define slvt_run
+	-SLVT_DATABASES='$(2)' SLVT_LIMIT=$(SLVT_LIMIT) $(3) $(SLVT_OPENROAD) scripts/slvt_share.tcl > $(MEASURE_DIR)/$(1).log 2>&1
+	@grep -h '^\(SLVT\|FAIL\) ' $(MEASURE_DIR)/$(1).log || true
+endef
+
+.PHONY: slvt-share slvt-share-fault
+
+slvt-share: scripts/slvt_share.tcl scripts/threshold_cells.tcl
+	@mkdir -p $(MEASURE_DIR)
+	$(call slvt_run,slvt,fsc_seq $(SEQ_SLVT_ODB) fsc_cluster $(CLUSTER_SLVT_ODB))
+	tail -n 1 $(MEASURE_DIR)/slvt.log | grep -qx 'SLVT PASS'
+
+# Planted faults, each of which must fail for its planted reason: the top's
+# database missing, while the partition is still counted, and the
+# partition's cells swapped to their SLVT twins up to 40%
+slvt-share-fault: scripts/slvt_share.tcl scripts/threshold_cells.tcl tests/cases/slvt_swapped_cells.tcl
+	@mkdir -p $(MEASURE_DIR)
+	$(call slvt_run,slvt_missing,fsc_seq $(SEQ_SLVT_ODB) fsc_cluster $(MEASURE_DIR)/missing.odb)
+	tail -n 1 $(MEASURE_DIR)/slvt_missing.log | grep -qx 'SLVT FAIL'
+	grep -qx 'FAIL SLVT fsc_cluster database $(MEASURE_DIR)/missing.odb is missing' $(MEASURE_DIR)/slvt_missing.log
+	grep -q '^SLVT fsc_seq [0-9]* of [0-9]* cells ' $(MEASURE_DIR)/slvt_missing.log
+	$(call slvt_run,slvt_swapped,fsc_seq $(SEQ_SLVT_ODB),SLVT_CASE=tests/cases/slvt_swapped_cells.tcl)
+	tail -n 1 $(MEASURE_DIR)/slvt_swapped.log | grep -qx 'SLVT FAIL'
+	grep -q '^FAIL SLVT fsc_seq share [0-9.]*% is over $(SLVT_LIMIT)%$$' $(MEASURE_DIR)/slvt_swapped.log

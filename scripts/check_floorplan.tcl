@@ -2,6 +2,8 @@
 # Run by openroad with CHECK_LEVEL (fsc_seq or fsc_cluster) and CHECK_ODB; an
 # optional CHECK_CASE script changes the design first, to show a failure.
 
+source [file join [file dirname [info script]] threshold_cells.tcl]
+
 set level $::env(CHECK_LEVEL)
 read_db $::env(CHECK_ODB)
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
@@ -100,17 +102,9 @@ foreach {name expected} [list MIN_ROUTING_LAYER $target(min_layer) MAX_ROUTING_L
 
 # Utilization: cells, taps and macros over the core
 set area 0
-set cells 0
-set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
-  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-      incr slvt
-    }
-  }
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
 puts [format "utilization %.1f%%" $utilization]
@@ -122,10 +116,15 @@ if {[info exists target(utilization)]} {
 }
 
 # Threshold mix
-set share [expr {$cells ? 100.0 * $slvt / $cells : 0}]
-puts [format "SLVT %d of %d cells, %.1f%%" $slvt $cells $share]
-if {$share > $target(slvt_share)} {
-  fail [format "SLVT share %.1f%% is over %s%%" $share $target(slvt_share)]
+lassign [slvt_count $block] slvt cells
+if {$cells == 0} {
+  fail "no standard cell counted for the SLVT share"
+} else {
+  set share [expr {100.0 * $slvt / $cells}]
+  puts [format "SLVT %d of %d cells, %.1f%%" $slvt $cells $share]
+  if {$share > $target(slvt_share)} {
+    fail [format "SLVT share %.1f%% is over %s%%" $share $target(slvt_share)]
+  }
 }
 
 # Keep-outs: no row within the keep-out around a macro

@@ -61,6 +61,7 @@ step xstate make xstate
 step flat_timing make flat-timing
 step clock_tree make clock-tree
 step ir_drop make ir-drop
+step slvt_share make slvt-share
 
 echo
 grep -h '^SIGNOFF ' "$out"/signoff_*.log
