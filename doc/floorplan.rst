@@ -125,7 +125,7 @@ The insertion delay from the block's clock pin to any flop is at most 595 ps, of
 
 Static IR drop is limited to 3% per rail at 1.25 times the virus power. Drop scales with current, so sign-off, which runs at the virus power, must see 3% / 1.25 = 2.4%. The partition gets 0.4% of it, from its M6 pins to its cells, and the top 2.0%, from the bumps to the partition pins and its own cells.
 
-The partition grid has M1 and M2 rails, M5 straps (0.12 um every 5.4 um) and M6 straps (0.288 um every 5.4 um), whose M6 straps are its supply pins. Over the banks and the return queue, M5 straps every 2.7 um join the macros' M4 rails to the M6 straps. The top adds M7 straps (0.544 um every 10.8 um) that land on the partitions' M6 straps, and M8 and M9 straps (1.6 um every 25 um) under the bump rows and columns of the 50 um grid.
+The partition grid has M1 and M2 rails, M5 straps (0.12 um every 2.7 um) and M6 straps (0.288 um every 5.4 um), whose M6 straps are its supply pins. Over the banks, M5 straps of the same size join the macros' M4 rails to the M6 straps. The return queue column's M5 straps are 0.216 um wide, every 2.7 um, so that each M6 strap takes four V5 cuts from them, and two V4 cuts join each to a macro rail. The top adds M7 straps (0.544 um, a pair every 10.8 um, and every 5.4 um over the north partitions) that land on the partitions' M6 straps, and covers M8 and M9 with straps 0.432 um wide, a VSS and VDD pair every 0.96 um, on which the bumps of the 50 um grid land.
 
 Scan
 ----

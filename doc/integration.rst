@@ -117,11 +117,11 @@ The block has one supply, ``VDD`` and ``VSS``, with no power gating and no other
    * - ``VDD``
      - ``fsc_cluster``
      - M9
-     - vertical straps 1.6 um wide over the whole height, centred at x = 7.216 + 25k um (k = 0 to 17)
+     - 450 vertical straps 0.432 um wide over the whole height (y = 0.261 to 332.379 um), centred at x = 6.456 + 0.96k um (k = 0 to 449)
    * - ``VSS``
      - ``fsc_cluster``
      - M9
-     - the same, centred at x = 5.216 + 25k um
+     - 451 straps of the same size, centred at x = 5.976 + 0.96k um (k = 0 to 450)
    * - ``VDD``
      - ``fsc_seq``
      - M6
@@ -131,9 +131,9 @@ The block has one supply, ``VDD`` and ``VSS``, with no power gating and no other
      - M6
      - the same, centred at y = 0.783 + 5.4k um
 
-Under the M9 straps the top has M8 straps of the same size every 25 um, and M7 straps (0.544 um every 10.8 um) that land on the partitions' M6 straps. Its own rows in the spine and the strips have M1, M2, M5 and M6 as in a partition. The partition's pins are the straps of its own grid, and its abstract carries every shape of them.
+M9 and M8 are covered with straps of the two nets in turn, a ``VSS`` and ``VDD`` pair every 0.96 um with 0.048 um between them, so each net has 45% of each layer. The M8 straps run east to west, ``VSS`` centred at y = 6.03 + 0.96k um and ``VDD`` at y = 6.51 + 0.96k um (340 each). Below them the top has M7 straps (0.544 um wide, a pair every 10.8 um, and every 5.4 um over the north partitions) that land on the partitions' M6 straps. Its own rows in the spine and the strips have M1 and M2 rails, M5 straps (0.12 um every 5.4 um) and M6 straps (0.288 um every 5.4 um). Inside a partition the rows have M5 straps 0.12 um wide every 2.7 um, the banks have the same over their M4 rails, and the return queue column has M5 straps 0.216 um wide every 2.7 um, each joined to the macros' rails by two V4 cuts. The partition's pins are the M6 straps of its own grid, and its abstract carries every shape of them.
 
-The supply enters from bumps on a 50 um grid over the whole block, alternating ``VDD`` and ``VSS`` like a checkerboard. The drop analysis and the sign-off's power sources place 63 bumps, in 9 columns and 7 rows, centred at x = 6.216 + 50i um and y = 6.27 + 50j um, and a bump is ``VDD`` where i + j is even (so the south-west bump is ``VDD``). Each bump feeds the straps of its own net on M9 within a 16 um square. The chip's bump map must put its bumps there, or the drop figures of the block no longer hold.
+The supply enters from bumps on a 50 um grid over the whole block, alternating ``VDD`` and ``VSS`` like a checkerboard. The drop analysis and the sign-off's power sources place 63 bumps, in 9 columns and 7 rows, centred at x = 6.216 + 50i um and y = 6.27 + 50j um (the middle of the first M9 and M8 pairs), and a bump is ``VDD`` where i + j is even (so the south-west bump is ``VDD``). Each bump feeds the M9 straps of its own net within a 16 um square, about 17 of them. The chip's bump map must put its bumps there, or the drop figures of the block no longer hold.
 
 Static drop inside the block is limited to 3% per rail at 1.25 times the power of the virus workload, which the Workloads document describes. It is shared as 2.0% for the top, from the bumps to the partition pins and the top's own cells, and 0.4% for a partition, both counted at the virus power itself. The SRAM macros are counted at their budgets (4.0 mW a 64x256, 1.2 mW a 64x64 and 2.0 mW a 256x64), so the drop figures are estimates.
 
