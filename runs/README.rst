@@ -356,5 +356,25 @@ One row for each run that decided something, failed ones too. Figures are at the
      - 440 (wire)
      - 0 (router)
      - 5,756
+   * - seq-route-7
+     - fsc_seq
+     - ab41ae6
+     - synthesis to final views with the reset repair and two V4 cuts at each return queue rail; sign-off SIGNOFF FAIL (25 passed; electrical failed on a pending row that named SS only, slack and IR open)
+     - -21.1 (flow), -10.4 (sign-off)
+     - -86.5
+     - +10.9 (SS), +3.2 (FF)
+     - 88
+     - 0 (router)
+     - 7,593
+   * - cluster-route-9
+     - fsc_cluster
+     - ab41ae6
+     - synthesis to final database on seq-route-7's partition, clock tree and routing on its global-route views
+     - +3.3 (global route)
+     - 0
+     - +10.1 (global route)
+     -  
+     -  
+     - 5,636 (global route)
 
 Each run has its record beside this file, under the run's name. Release 1.0 (commit 80b0de0, ``make signoff`` from a clean checkout) repeated seq-route-5 and cluster-route-7 figure for figure at every stage, and ``signoff.csv`` holds the figures of its sign-off runs (``--record``), written by the sign-off command. ``release-1.0.rst`` gives its verdicts and the project's measures.

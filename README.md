@@ -8,33 +8,33 @@ Release 1.0 placed (`make build/block.png`): the top's cells, the instruction st
 
 ## Status
 
-Release 1.0 is commit 80b0de0. `make signoff` built it from a clean checkout, both levels from RTL to GDS, ran the sign-off command on each level with `--record` and then `--release`, and then the project's own measures. Its layouts repeat runs seq-route-5 (the partition) and cluster-route-7 (the top) figure for figure. **The design is not signed off**, neither in release 1.0 nor after it. Release 1.0's partition run gave SIGNOFF OPEN (24 checks pass) and its top run SIGNOFF FAIL (`runs/release-1.0.rst`). `make handoff` builds the hand-off views of release 1.0, which `doc/integration.rst` describes.
+Release 1.0 is commit 80b0de0. `make signoff` built it from a clean checkout, both levels from RTL to GDS, ran the sign-off command on each level with `--record` and then `--release`, and then the project's own measures. Its layouts repeat runs seq-route-5 (the partition) and cluster-route-7 (the top) figure for figure. **The design is not signed off**, neither in release 1.0 nor after it. Release 1.0's partition run gave SIGNOFF OPEN (24 checks pass) and its top run SIGNOFF FAIL (`runs/release-1.0.rst`). `make handoff` builds the hand-off views from the final databases of the build in `build/`, as `doc/integration.rst` describes.
 
-After release 1.0, closure runs seq-route-6 and cluster-route-8 built both levels again in one working copy (not a clean checkout) with the flow of commits 6799ae3 and 1e4d4fa, which `make` now repeats: the partition with its clock gates split at the macros, the return queue column's grid and an ECO that estimates the nets that it changes; the top with M8 and M9 covered in straps, twice the M7 pairs over the north partitions and its setup repair at global route no longer stopped by routes that miss pins. The partition's sign-off run gives **SIGNOFF OPEN with 26 checks passed**: setup (+6.2 ps), hold, port skew (34.8 ps against 53.3 ps) and clock slew now pass, and only the IR drop (0.463% against 0.4%, at the clock tree's delay buffers behind bank 3's data gate) and slew at SS (56 pins over 320 ps) stay open. The top's run gives SIGNOFF FAIL with 23 checks passed: DRC failed on 154 markers of one rule (M4.W.3) in the partitions' return queue columns, which the return queue column's wider straps brought in and the partition's own run, which checks a sample of windows, did not draw; setup passes (+33.4 ps in the flow's report), and hold at FF (-18.2 ps at the instruction store's bank 0 SRAM write data), slew (127 pins at SS), clock slew at TT (135.5 ps at 5 pins of the reset synchronizer), the IR drop and the levels check, which waits for the partition, stay open. Each open item is listed in `signoff/pending` with its figure and cause.
+After release 1.0, the reset repair (commit 8c05eca: no block port or partition link takes a transfer on the edge at which a reset clears the logic behind it, with the bench's `+test=reset_edge`) was laid out again at both levels, with the return queue column's V4 vias changed (commit ab41ae6) so that rule M4.W.3 of the top's last run cannot recur. Run seq-route-7 built the partition from synthesis with `make final-seq views-seq-final` at commit ab41ae6, and its sign-off run (`signoff run signoff/fsc_seq.toml --record`) gave **SIGNOFF FAIL with 25 checks passed**: slack (setup -10.4 ps at SS at 2 endpoints, a reset path that the ECO's full reroute lengthened) and the IR drop (0.432% against 0.4%) are open, and electrical failed because the pending row that the run read named slew at SS only, while 13 pins at TT and 14 at FF are over 320 ps as well. The row now names slew at every corner (`signoff/pending`), so the same database would give SIGNOFF OPEN; that was not run. Hold (+1.0 ps), port skew (34.7 ps), clock slew (55.3 ps at TT), DRC and LVS pass. Run cluster-route-9 builds the top on this partition (placement on its placed views, clock tree and routing on its global-route views, `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt`, the final merge and sign-off on its final views); its results are in `runs/cluster-route-9.rst`.
 
-Closed at both levels: function (bench, gate-level simulation, mutants, coverage), logic (equivalence, structure, clock crossings), placement, macros, power grid, routing, LVS, constraints and exceptions, and at the partition setup, hold and clocks. DRC passed at both levels in release 1.0 and fails at the top after it, as above. Of the project's measures on these runs, scan shift (112 chains), the four-state reset check and the top's IR drop pass, and flat timing, the clock measure and the partition's IR drop fail.
+Closed at the partition in seq-route-7: function (bench, gate-level simulation, mutants, coverage), logic (equivalence, structure, clock crossings), placement, macros, power grid, routing, DRC, LVS, clocks, constraints and exceptions. Each open item is listed in `signoff/pending` with its figure and cause. The project's measure of the partition's drop reads 0.569% (VDD) at 1.25 times the virus power against 0.5%, at the clock tree's delay buffer `delaybuf_13_clk`, and the four-state reset check passes on the RTL.
 
 ## Targets and results
 
-Release 1.0 is commit 80b0de0 from a clean checkout; the last two columns give the closure runs after it (seq-route-6 and cluster-route-8, the flow of commit 1e4d4fa) where they changed a figure.
+Release 1.0 is commit 80b0de0 from a clean checkout. The next column gives the layout of the reset repair, runs seq-route-7 (the partition, with its sign-off run) and cluster-route-9 (the top), where they read a figure.
 
-| Target | Specification | Release 1.0 | After release 1.0 | Run |
+| Target | Specification | Release 1.0 | seq-route-7 and cluster-route-9 | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty | missed: `fsc_seq` -7.3 ps, `fsc_cluster` -60.1 ps, flat -60.1 ps | met in each level: `fsc_seq` +6.2 ps (sign-off), `fsc_cluster` +33.4 ps; flat -2.5 ps at 1 endpoint (quad distributor into `u_seq2`'s bank 0 gate enable) | seq-route-6, cluster-route-8 |
-| Hold at SS and FF | no negative slack | missed: `fsc_seq` -5.5 ps (SS), -17.1 ps (FF); `fsc_cluster` -8.9 ps at FF; flat -17.1 ps at FF | `fsc_seq` met (+6.8 ps); `fsc_cluster` -18.2 ps at FF (instruction store bank 0, 9 endpoints); flat -2.7 ps at SS, -18.2 ps at FF | seq-route-6, cluster-route-8 |
-| SLVT share | at most 28% of cells | 11.9% of `fsc_seq` | | seq-place-3 |
-| Issue rate | at least 750 per mille at 12 and 16 groups | 805 at 12 groups, 902 at 16 (`make throughput-groups`) | 805 (sign-off bench) | commit 93b181a |
-| Groups in flight | 12 to 16 | 12 | | seq-synth-1 |
-| Cells | about 24,000 a partition, 14,500 in the top | 54,216 a partition, 33,569 in the top | 53,546 a partition, 33,863 in the top | seq-route-6, cluster-route-8 |
+| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty | missed: `fsc_seq` -7.3 ps, `fsc_cluster` -60.1 ps, flat -60.1 ps | `fsc_seq` missed, -10.4 ps at 2 endpoints (sign-off); `fsc_cluster` not yet read (cluster-route-9 was in detailed routing at this commit) | seq-route-7, cluster-route-9 |
+| Hold at SS and FF | no negative slack | missed: `fsc_seq` -5.5 ps (SS), -17.1 ps (FF); `fsc_cluster` -8.9 ps at FF; flat -17.1 ps at FF | `fsc_seq` met (+1.0 ps); `fsc_cluster` not yet read (cluster-route-9 was in detailed routing at this commit) | seq-route-7, cluster-route-9 |
+| SLVT share | at most 28% of cells | 11.9% of `fsc_seq` at global placement | `fsc_seq` 8.5% (4,527 of 53,312 cells); `fsc_cluster` not yet read (cluster-route-9 was in detailed routing at this commit) (`make slvt-share`) | seq-route-7, cluster-route-9 |
+| Issue rate | at least 750 per mille at 12 and 16 groups | 805 at 12 groups, 902 at 16 (`make throughput-groups`) | 805 (sign-off bench) | commit 8c05eca |
+| Groups in flight | 12 to 16 | 12 | 12 | seq-synth-1 |
+| Cells | about 24,000 a partition, 14,500 in the top | 54,216 a partition, 33,569 in the top | 53,312 a partition; not yet read (cluster-route-9 was in detailed routing at this commit) in the top | seq-route-7, cluster-route-9 |
 | SRAM macros | 36 | 36 | 36 | |
-| Outline | near 1.3:1, partitions at 54% | 438.32 x 332.64 um (1.32:1); partition 167.13 x 155.25 um, 57.4% after routing | 57.3% | `doc/floorplan.rst` |
-| Scan | chains of at most 500 flops | 407 in the partition, 482 in the top; shift passes on all 112 chains | shift passes on all 112 chains (44,998 flops) | `make scan-shift` |
-| Clock insertion and skew | at most 595 ps (350 in a partition, 245 to its pins), skew 100 ps, 15 ps at the links | missed: 633.6 ps (405.7 inside a partition), skew 122.5 ps, link skew 56 to 90 ps; partition port skew 73.7 ps | partition port skew 34.8 ps (passes); partition tree 383.0 ps max and 66.5 ps skew at SS (flow); flat insertion 621.0 ps (384.7 inside a partition, 226 to 236 to its pins), skew 91.1 ps at SS and 95.3 ps at FF (both pass), link skew 65 to 86 ps (`make clock-tree`) | seq-route-6, cluster-route-8 |
-| Static IR drop | 0.4% partition, 2.0% top at virus power (3% together at 1.25 times) | missed: sign-off 0.54% and 7.89% (VDD); project's measure 0.65% and 6.58% together | partition: sign-off 0.463% (VSS), measure 0.61% at 1.25 times; top: measure 2.13% at 1.25 times (passes 2.5%), 2.74% together (passes 3.0%), sign-off not yet read on this grid (its run of the ir check alone, with the bump points written again, had not ended when these figures were committed) | seq-route-6, cluster-route-8, `doc/ir.rst` |
-| Routing | partitions to M6, top to M7 | both routed with no violation; DRC and LVS pass | both routed with no violation, LVS passes; the top's DRC fails (M4.W.3, 154 markers in the partitions' return queue columns) | seq-route-6, cluster-route-8 |
-| Mutants | 85% of 30, 70% in control | pass at both levels | pass | `make mutants` |
-| Coverage | 90% of lines and branches | 100% and 100% | | `make coverage` |
-| Reset | no unknown control output | `make xstate` passes | passes | |
+| Outline | near 1.3:1, partitions at 54% | 438.32 x 332.64 um (1.32:1); partition 167.13 x 155.25 um, 57.4% after routing | 57.2% | `doc/floorplan.rst` |
+| Scan | chains of at most 500 flops | 407 in the partition, 482 in the top; shift passes on all 112 chains | not yet read (cluster-route-9 was in detailed routing at this commit) | `make scan-shift` |
+| Clock insertion and skew | at most 595 ps (350 in a partition, 245 to its pins), skew 100 ps, 15 ps at the links | missed: 633.6 ps (405.7 inside a partition), skew 122.5 ps, link skew 56 to 90 ps; partition port skew 73.7 ps | partition port skew 34.7 ps (passes), clock slew 55.3 ps at TT (passes); partition tree 363.8 ps max and 56.1 ps skew at SS (flow); not yet read (cluster-route-9 was in detailed routing at this commit) | seq-route-7, cluster-route-9 |
+| Static IR drop | 0.4% partition, 2.0% top at virus power (3% together at 1.25 times) | missed: sign-off 0.54% and 7.89% (VDD); project's measure 0.65% and 6.58% together | partition missed: sign-off 0.432% (VSS), measure 0.569% at 1.25 times against 0.5%; not yet read (cluster-route-9 was in detailed routing at this commit) | seq-route-7, cluster-route-9, `doc/ir.rst` |
+| Routing | partitions to M6, top to M7 | both routed with no violation; DRC and LVS pass | partition routed with no violation, DRC and LVS pass; not yet read (cluster-route-9 was in detailed routing at this commit) | seq-route-7, cluster-route-9 |
+| Mutants | 85% of 30, 70% in control | pass at both levels | pass at both levels | `make mutants` |
+| Coverage | 90% of lines and branches | 100% and 100% | pass | `make coverage` |
+| Reset | no unknown control output, no transfer while the logic behind a port is in reset | `make xstate` passes | `make xstate` and `+test=reset_edge` pass | commit 8c05eca |
 
 ## RTL freeze
 
@@ -45,7 +45,7 @@ The RTL is frozen at commit 50f1a76, which registers the lane results at the par
 | die, `fsc_cluster` | 438.318 um | 332.64 um | 145,802 um2 |
 | partition, `fsc_seq` | 167.13 um | 155.25 um | 25,947 um2 |
 
-One change came after the freeze. The texture router keeps its own copy of the texture port's request ready register, loaded from the port's next state with the same reset (`fsc_texture_router`, `fsc_texture_port`), because cluster-route-4's sign-off read setup -283 ps at SS from the port's ready register into the router's 128 request data enables. `make bench` passes with it (issue rate 805).
+Two changes came after the freeze. The first: the texture router keeps its own copy of the texture port's request ready register, loaded from the port's next state with the same reset (`fsc_texture_router`, `fsc_texture_port`), because cluster-route-4's sign-off read setup -283 ps at SS from the port's ready register into the router's 128 request data enables. `make bench` passes with it (issue rate 805). The second (commit 8c05eca) closes the block ports and the partition links one edge ahead of a reset: the top's port and link registers toward the partitions clear from the core synchronizer's output, one edge before the distribution copy clears the logic behind them, and every ring node masks `ring_in_ready` and `ring_out_valid` with its ring reset, so that no transfer happens on the fourth edge after a reset pin falls. `+test=reset_edge` fails on the RTL before it and passes after it.
 
 ## Using it
 
