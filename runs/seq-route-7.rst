@@ -38,7 +38,7 @@ The final setup miss is a reset path: ``reset_n`` (150 ps input budget) through 
 Sign-off
 --------
 
-``signoff run signoff/fsc_seq.toml --record`` (3 jobs, 72 minutes, beside the top's detailed route) on the final database, with the pending rows narrowed to the items that they name::
+``signoff run signoff/fsc_seq.toml --record`` (3 jobs, 82 minutes, beside the top's detailed route) on the final database, with the pending rows narrowed to the items that they name::
 
    fail setup/func/SS: -0.010355 ns (at least 0), reset_n to g_bank[0].u_bank/data_q[158]$_DFF_P_/D; 2 of 20306 endpoints miss
    fail slew/func/SS: 64 pins over; worst u_writeback/_32659_/A1 0.3623 ns (at most 0.32)
