@@ -3,7 +3,7 @@ Integration
 
 ``fsc_cluster`` is a hard block of 438.318 x 332.64 um with one supply, two clocks and two asynchronous resets. Its layout holds the four copies of the partition ``fsc_seq`` (``u_seq0`` and ``u_seq1`` in the north row, ``u_seq2`` and ``u_seq3`` in the south row), merged from the partition's own layout. Signals route on M2 to M7, M8 and M9 carry only power, and the block's supply pins are its M9 straps, on which the chip's bumps land. What each port carries and when is in the Interface document, and the Floorplan document derives the outline, the pin plan and the budgets used below.
 
-The design is not signed off. The hand-off views are those of release 1.0, made from its final databases, and the figures below come from the same run.
+The design is not signed off. ``make handoff`` makes the hand-off views from the final databases of the build, and each figure below names the run that made it: release 1.0, or the layout of the reset repair (runs seq-route-7 and cluster-route-9).
 
 Pins
 ----
@@ -323,4 +323,4 @@ These figures depend on the final layout, which the hand-off reads. Each value i
      - SIGNOFF FAIL (22 passed; slack, electrical, clocks, IR drop and levels open; routing and LVS pass but failed on stale pending rows)
      - release 1.0
 
-The hand-off of release 1.0 was made from its final databases by ``make handoff`` (19 files, listed with their sizes and MD5 in ``MANIFEST``). The top's GDS holds the partitions merged (164.5 MB), and the partition's LEF gives ``VDD`` and ``VSS`` as 32 shapes each on M6. The block is not signed off, so these views carry the misses listed in the README.
+The hand-off of release 1.0 was made from its final databases by ``make handoff`` (19 files, listed with their sizes and MD5 in ``MANIFEST``). The top's GDS holds the partitions merged (164.5 MB), and the partition's LEF gives ``VDD`` and ``VSS`` as 32 shapes each on M6. The block is not signed off, so these views carry the misses listed in the README. On cluster-route-9's final database the block's LEF rule (``make build/handoff/fsc_cluster/fsc_cluster.lef``) wrote ``VDD`` and ``VSS`` as 450 and 451 shapes on M9 and a pin for each of the 5,591 signal ports; the whole hand-off was not made from that layout.

@@ -142,6 +142,11 @@ The top on T3, both rails red at 45 mV. The partitions are black, each with its 
 
 .. image:: ir-cluster-final.png
 
+The layout of the reset repair
+------------------------------
+
+Run seq-route-7 laid the partition out again with the return queue's M5 straps joined to each macro rail by two default V4 cuts instead of the kit's wide power via. Sign-off's drop at the virus power is 0.432% on ``VSS`` at the tree's delay buffer ``delaybuf_13_clk`` (77.81, 73.71 um) and 0.429% on ``VDD`` at return queue macro 3 (126.98, 47.95 um), against 0.4%. The project's measure at 1.25 times reads 0.569% (``VDD``) and 0.558% (``VSS``) at the same delay buffer, against 0.5%. The top of that layout (cluster-route-9) was not measured.
+
 The project's figures and sign-off's
 --------------------------
 

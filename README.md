@@ -10,7 +10,7 @@ Release 1.0 placed (`make build/block.png`): the top's cells, the instruction st
 
 Release 1.0 is commit 80b0de0. `make signoff` built it from a clean checkout, both levels from RTL to GDS, ran the sign-off command on each level with `--record` and then `--release`, and then the project's own measures. Its layouts repeat runs seq-route-5 (the partition) and cluster-route-7 (the top) figure for figure. **The design is not signed off**, neither in release 1.0 nor after it. Release 1.0's partition run gave SIGNOFF OPEN (24 checks pass) and its top run SIGNOFF FAIL (`runs/release-1.0.rst`). `make handoff` builds the hand-off views from the final databases of the build in `build/`, as `doc/integration.rst` describes.
 
-After release 1.0, the reset repair (commit 8c05eca: no block port or partition link takes a transfer on the edge at which a reset clears the logic behind it, with the bench's `+test=reset_edge`) was laid out again at both levels, with the return queue column's V4 vias changed (commit ab41ae6) so that rule M4.W.3 of the top's last run cannot recur. Run seq-route-7 built the partition from synthesis with `make final-seq views-seq-final` at commit ab41ae6, and its sign-off run (`signoff run signoff/fsc_seq.toml --record`) gave **SIGNOFF FAIL with 25 checks passed**: slack (setup -10.4 ps at SS at 2 endpoints, a reset path that the ECO's full reroute lengthened) and the IR drop (0.432% against 0.4%) are open, and electrical failed because the pending row that the run read named slew at SS only, while 13 pins at TT and 14 at FF are over 320 ps as well. The row now names slew at every corner (`signoff/pending`), so the same database would give SIGNOFF OPEN; that was not run. Hold (+1.0 ps), port skew (34.7 ps), clock slew (55.3 ps at TT), DRC and LVS pass. Run cluster-route-9 builds the top on this partition (placement on its placed views, clock tree and routing on its global-route views, `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt`, the final merge and sign-off on its final views); its results are in `runs/cluster-route-9.rst`.
+After release 1.0, the reset repair (commit 8c05eca: no block port or partition link takes a transfer on the edge at which a reset clears the logic behind it, with the bench's `+test=reset_edge`) was laid out again at both levels, with the return queue column's V4 vias changed (commit ab41ae6) so that rule M4.W.3 of the top's last run cannot recur. Run seq-route-7 built the partition from synthesis with `make final-seq views-seq-final` at commit ab41ae6, and its sign-off run (`signoff run signoff/fsc_seq.toml --record`) gave **SIGNOFF FAIL with 25 checks passed**: slack (setup -10.4 ps at SS at 2 endpoints, a reset path that the ECO's full reroute lengthened) and the IR drop (0.432% against 0.4%) are open, and electrical failed because the pending row that the run read named slew at SS only, while 13 pins at TT and 14 at FF are over 320 ps as well. The row now names slew at every corner (`signoff/pending`), so the same database would give SIGNOFF OPEN; that was not run. Hold (+1.0 ps), port skew (34.7 ps), clock slew (55.3 ps at TT), DRC and LVS pass. Run cluster-route-9 built the top on this partition (placement on its placed views, clock tree and routing on its global-route views, `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt`, the final merge on its final GDS): routed with no violation, setup +15.8 ps and hold -3.7 ps at FF in the flow's final report, SLVT 11.6%. Its sign-off run (`signoff run signoff/fsc_cluster.toml --record`, on the partition's final views) had not ended when this was committed, so the top has no verdict on this layout, and the DRC of the return queue's new vias is judged only in the partition's own run. On the two final databases the project's flat timing fails (setup -50.0 ps at SS, hold -6.4 ps at FF) and so does the clock measure (366 ps inside a partition against 350, link skew up to 86 ps), while the flat insertion (593.7 ps) and skew (96.5 ps) pass.
 
 Closed at the partition in seq-route-7: function (bench, gate-level simulation, mutants, coverage), logic (equivalence, structure, clock crossings), placement, macros, power grid, routing, DRC, LVS, clocks, constraints and exceptions. Each open item is listed in `signoff/pending` with its figure and cause. The project's measure of the partition's drop reads 0.569% (VDD) at 1.25 times the virus power against 0.5%, at the clock tree's delay buffer `delaybuf_13_clk`, and the four-state reset check passes on the RTL.
 
@@ -20,18 +20,18 @@ Release 1.0 is commit 80b0de0 from a clean checkout. The next column gives the l
 
 | Target | Specification | Release 1.0 | seq-route-7 and cluster-route-9 | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty | missed: `fsc_seq` -7.3 ps, `fsc_cluster` -60.1 ps, flat -60.1 ps | `fsc_seq` missed, -10.4 ps at 2 endpoints (sign-off); `fsc_cluster` not yet read (cluster-route-9 was in detailed routing at this commit) | seq-route-7, cluster-route-9 |
-| Hold at SS and FF | no negative slack | missed: `fsc_seq` -5.5 ps (SS), -17.1 ps (FF); `fsc_cluster` -8.9 ps at FF; flat -17.1 ps at FF | `fsc_seq` met (+1.0 ps); `fsc_cluster` not yet read (cluster-route-9 was in detailed routing at this commit) | seq-route-7, cluster-route-9 |
-| SLVT share | at most 28% of cells | 11.9% of `fsc_seq` at global placement | `fsc_seq` 8.5% (4,527 of 53,312 cells); `fsc_cluster` not yet read (cluster-route-9 was in detailed routing at this commit) (`make slvt-share`) | seq-route-7, cluster-route-9 |
+| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty | missed: `fsc_seq` -7.3 ps, `fsc_cluster` -60.1 ps, flat -60.1 ps | `fsc_seq` missed, -10.4 ps at 2 endpoints (sign-off); `fsc_cluster` +15.8 ps in the flow's final report (on the partition's global-route views); flat -50.0 ps at 198 endpoints, from the quad distributor's `launch_valid` into the partitions' reset path to `g_bank[0].u_bank/data_q[158]` (`make flat-timing`) | seq-route-7, cluster-route-9 |
+| Hold at SS and FF | no negative slack | missed: `fsc_seq` -5.5 ps (SS), -17.1 ps (FF); `fsc_cluster` -8.9 ps at FF; flat -17.1 ps at FF | `fsc_seq` met (+1.0 ps); `fsc_cluster` -3.7 ps at FF in the flow's final report; flat -6.4 ps at FF at 10 endpoints, +4.6 ps at SS | seq-route-7, cluster-route-9 |
+| SLVT share | at most 28% of cells | 11.9% of `fsc_seq` at global placement | `fsc_seq` 8.5% (4,527 of 53,312 cells); `fsc_cluster` 11.6% (3,808 of 32,719 cells) (`make slvt-share`) | seq-route-7, cluster-route-9 |
 | Issue rate | at least 750 per mille at 12 and 16 groups | 805 at 12 groups, 902 at 16 (`make throughput-groups`) | 805 (sign-off bench) | commit 8c05eca |
 | Groups in flight | 12 to 16 | 12 | 12 | seq-synth-1 |
-| Cells | about 24,000 a partition, 14,500 in the top | 54,216 a partition, 33,569 in the top | 53,312 a partition; not yet read (cluster-route-9 was in detailed routing at this commit) in the top | seq-route-7, cluster-route-9 |
+| Cells | about 24,000 a partition, 14,500 in the top | 54,216 a partition, 33,569 in the top | 53,312 a partition; 32,719 in the top | seq-route-7, cluster-route-9 |
 | SRAM macros | 36 | 36 | 36 | |
 | Outline | near 1.3:1, partitions at 54% | 438.32 x 332.64 um (1.32:1); partition 167.13 x 155.25 um, 57.4% after routing | 57.2% | `doc/floorplan.rst` |
-| Scan | chains of at most 500 flops | 407 in the partition, 482 in the top; shift passes on all 112 chains | not yet read (cluster-route-9 was in detailed routing at this commit) | `make scan-shift` |
-| Clock insertion and skew | at most 595 ps (350 in a partition, 245 to its pins), skew 100 ps, 15 ps at the links | missed: 633.6 ps (405.7 inside a partition), skew 122.5 ps, link skew 56 to 90 ps; partition port skew 73.7 ps | partition port skew 34.7 ps (passes), clock slew 55.3 ps at TT (passes); partition tree 363.8 ps max and 56.1 ps skew at SS (flow); not yet read (cluster-route-9 was in detailed routing at this commit) | seq-route-7, cluster-route-9 |
-| Static IR drop | 0.4% partition, 2.0% top at virus power (3% together at 1.25 times) | missed: sign-off 0.54% and 7.89% (VDD); project's measure 0.65% and 6.58% together | partition missed: sign-off 0.432% (VSS), measure 0.569% at 1.25 times against 0.5%; not yet read (cluster-route-9 was in detailed routing at this commit) | seq-route-7, cluster-route-9, `doc/ir.rst` |
-| Routing | partitions to M6, top to M7 | both routed with no violation; DRC and LVS pass | partition routed with no violation, DRC and LVS pass; not yet read (cluster-route-9 was in detailed routing at this commit) | seq-route-7, cluster-route-9 |
+| Scan | chains of at most 500 flops | 407 in the partition, 482 in the top; shift passes on all 112 chains | partition chains as in release 1.0 (24, 407 flops at most); the shift simulation was not run on this layout | `make scan-shift` |
+| Clock insertion and skew | at most 595 ps (350 in a partition, 245 to its pins), skew 100 ps, 15 ps at the links | missed: 633.6 ps (405.7 inside a partition), skew 122.5 ps, link skew 56 to 90 ps; partition port skew 73.7 ps | partition port skew 34.7 ps (passes), clock slew 55.3 ps at TT (passes); partition tree 363.8 ps max and 56.1 ps skew at SS (flow); flat insertion 593.7 ps at SS (passes 595), skew 96.5 ps at SS and 96.4 ps at FF (pass), 218 to 227 ps to the partition pins (pass), 366 ps inside a partition (misses 350), link skew up to 86 ps against 15 ps (`make clock-tree`) | seq-route-7, cluster-route-9 |
+| Static IR drop | 0.4% partition, 2.0% top at virus power (3% together at 1.25 times) | missed: sign-off 0.54% and 7.89% (VDD); project's measure 0.65% and 6.58% together | partition missed: sign-off 0.432% (VSS), measure 0.569% at 1.25 times against 0.5%; top: the top's sign-off run had not ended when this was committed, and the project's measure of the top was not run on this layout | seq-route-7, cluster-route-9, `doc/ir.rst` |
+| Routing | partitions to M6, top to M7 | both routed with no violation; DRC and LVS pass | partition routed with no violation, DRC and LVS pass; top routed with no violation by the router (detailed route 1 h 54 min at 12 threads); the top's sign-off run had not ended when this was committed | seq-route-7, cluster-route-9 |
 | Mutants | 85% of 30, 70% in control | pass at both levels | pass at both levels | `make mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% | pass | `make coverage` |
 | Reset | no unknown control output, no transfer while the logic behind a port is in reset | `make xstate` passes | `make xstate` and `+test=reset_edge` pass | commit 8c05eca |
