@@ -10,7 +10,7 @@ Release 1.0 placed (`make build/block.png`): the top's cells, the instruction st
 
 Release 1.0 is commit 80b0de0. `make signoff` built it from a clean checkout, both levels from RTL to GDS, ran the sign-off command on each level with `--record` and then `--release`, and then the project's own measures. Its layouts repeat runs seq-route-5 (the partition) and cluster-route-7 (the top) figure for figure. **The design is not signed off**, neither in release 1.0 nor after it. Release 1.0's partition run gave SIGNOFF OPEN (24 checks pass) and its top run SIGNOFF FAIL (`runs/release-1.0.rst`). `make handoff` builds the hand-off views from the final databases of the build in `build/`, as `doc/integration.rst` describes.
 
-After release 1.0, the reset repair (commit 8c05eca: no block port or partition link takes a transfer on the edge at which a reset clears the logic behind it, with the bench's `+test=reset_edge`) was laid out again at both levels, with the return queue column's V4 vias changed (commit ab41ae6) so that rule M4.W.3 of the top's last run cannot recur. Run seq-route-7 built the partition from synthesis with `make final-seq views-seq-final` at commit ab41ae6, and its sign-off run (`signoff run signoff/fsc_seq.toml --record`) gave **SIGNOFF FAIL with 25 checks passed**: slack (setup -10.4 ps at SS at 2 endpoints, a reset path that the ECO's full reroute lengthened) and the IR drop (0.432% against 0.4%) are open, and electrical failed because the pending row that the run read named slew at SS only, while 13 pins at TT and 14 at FF are over 320 ps as well. The row now names slew at every corner (`signoff/pending`), so the same database would give SIGNOFF OPEN; that was not run. Hold (+1.0 ps), port skew (34.7 ps), clock slew (55.3 ps at TT), DRC and LVS pass. Run cluster-route-9 built the top on this partition (placement on its placed views, clock tree and routing on its global-route views, `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt`, the final merge on its final GDS): routed with no violation, setup +15.8 ps and hold -3.7 ps at FF in the flow's final report, SLVT 11.6%. Its sign-off run (`signoff run signoff/fsc_cluster.toml --record`, on the partition's final views) had not ended when this was committed, so the top has no verdict on this layout, and the DRC of the return queue's new vias is judged only in the partition's own run. On the two final databases the project's flat timing fails (setup -50.0 ps at SS, hold -6.4 ps at FF) and so does the clock measure (366 ps inside a partition against 350, link skew up to 86 ps), while the flat insertion (593.7 ps) and skew (96.5 ps) pass.
+After release 1.0, the reset repair (commit 8c05eca: no block port or partition link takes a transfer on the edge at which a reset clears the logic behind it, with the bench's `+test=reset_edge`) was laid out again at both levels, with the return queue column's V4 vias changed (commit ab41ae6) so that rule M4.W.3 of the top's last run cannot recur. Run seq-route-7 built the partition from synthesis with `make final-seq views-seq-final` at commit ab41ae6, and its sign-off run (`signoff run signoff/fsc_seq.toml --record`) gave **SIGNOFF FAIL with 25 checks passed**: slack (setup -10.4 ps at SS at 2 endpoints, a reset path that the ECO's full reroute lengthened) and the IR drop (0.432% against 0.4%) are open, and electrical failed because the pending row that the run read named slew at SS only, while 13 pins at TT and 14 at FF are over 320 ps as well. The row now names slew at every corner (`signoff/pending`), so the same database would give SIGNOFF OPEN; that was not run. Hold (+1.0 ps), port skew (34.7 ps), clock slew (55.3 ps at TT), DRC and LVS pass. Run cluster-route-9 built the top on this partition (placement on its placed views, clock tree and routing on its global-route views, `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt`, the final merge on its final GDS): routed with no violation, setup +15.8 ps and hold -3.7 ps at FF in the flow's final report, SLVT 11.6%. Its sign-off run (`signoff run signoff/fsc_cluster.toml --record`, on the partition's final views) had not ended when this was committed, so the top has no verdict on this layout. The checks that it had ended by then: setup passes, hold misses by 6.7 ps at FF (22 endpoints, texture return inputs into the east port registers), slew is over 320 ps at 159 pins at SS, clock slew at TT is 141.4 ps at 2 reset synchronizer pins, and bench, gate-level simulation, mutants, equivalence, routing, LVS, constraints and exceptions pass; DRC, the IR drop and the levels check had not ended. On the two final databases the project's flat timing fails (setup -50.0 ps at SS, hold -6.4 ps at FF) and so does the clock measure (366 ps inside a partition against 350, link skew up to 86 ps), while the flat insertion (593.7 ps) and skew (96.5 ps) pass.
 
 Closed at the partition in seq-route-7: function (bench, gate-level simulation, mutants, coverage), logic (equivalence, structure, clock crossings), placement, macros, power grid, routing, DRC, LVS, clocks, constraints and exceptions. Each open item is listed in `signoff/pending` with its figure and cause. The project's measure of the partition's drop reads 0.569% (VDD) at 1.25 times the virus power against 0.5%, at the clock tree's delay buffer `delaybuf_13_clk`, and the four-state reset check passes on the RTL.
 
@@ -20,8 +20,8 @@ Release 1.0 is commit 80b0de0 from a clean checkout. The next column gives the l
 
 | Target | Specification | Release 1.0 | seq-route-7 and cluster-route-9 | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty | missed: `fsc_seq` -7.3 ps, `fsc_cluster` -60.1 ps, flat -60.1 ps | `fsc_seq` missed, -10.4 ps at 2 endpoints (sign-off); `fsc_cluster` +15.8 ps in the flow's final report (on the partition's global-route views); flat -50.0 ps at 198 endpoints, from the quad distributor's `launch_valid` into the partitions' reset path to `g_bank[0].u_bank/data_q[158]` (`make flat-timing`) | seq-route-7, cluster-route-9 |
-| Hold at SS and FF | no negative slack | missed: `fsc_seq` -5.5 ps (SS), -17.1 ps (FF); `fsc_cluster` -8.9 ps at FF; flat -17.1 ps at FF | `fsc_seq` met (+1.0 ps); `fsc_cluster` -3.7 ps at FF in the flow's final report; flat -6.4 ps at FF at 10 endpoints, +4.6 ps at SS | seq-route-7, cluster-route-9 |
+| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty | missed: `fsc_seq` -7.3 ps, `fsc_cluster` -60.1 ps, flat -60.1 ps | `fsc_seq` missed, -10.4 ps at 2 endpoints (sign-off); `fsc_cluster` met (sign-off), +15.8 ps in the flow's final report (on the partition's global-route views); flat -50.0 ps at 198 endpoints, from the quad distributor's `launch_valid` into the partitions' reset path to `g_bank[0].u_bank/data_q[158]` (`make flat-timing`) | seq-route-7, cluster-route-9 |
+| Hold at SS and FF | no negative slack | missed: `fsc_seq` -5.5 ps (SS), -17.1 ps (FF); `fsc_cluster` -8.9 ps at FF; flat -17.1 ps at FF | `fsc_seq` met (+1.0 ps); `fsc_cluster` missed, -6.7 ps at FF at 22 endpoints (sign-off), -3.7 ps in the flow's final report; flat -6.4 ps at FF at 10 endpoints, +4.6 ps at SS | seq-route-7, cluster-route-9 |
 | SLVT share | at most 28% of cells | 11.9% of `fsc_seq` at global placement | `fsc_seq` 8.5% (4,527 of 53,312 cells); `fsc_cluster` 11.6% (3,808 of 32,719 cells) (`make slvt-share`) | seq-route-7, cluster-route-9 |
 | Issue rate | at least 750 per mille at 12 and 16 groups | 805 at 12 groups, 902 at 16 (`make throughput-groups`) | 805 (sign-off bench) | commit 8c05eca |
 | Groups in flight | 12 to 16 | 12 | 12 | seq-synth-1 |
