@@ -6,6 +6,12 @@ CLUSTER_DETAILED_ROUTE_CORES = 12
 # The top's own switch: the partition's ECO_STAGE (route.mk, included first)
 # is 1, and in cluster-route-6 it started the ECO at the top as well.
 CLUSTER_ECO_STAGE ?= 0
+# The top's ECO routes every signal net again from the guides
+# (ECO_REROUTE = all), at 12 threads. With only the changed nets' wires
+# removed (touched, run cluster-eco-1), its detailed route went from no
+# violation at 10% of its first iteration to 454,508 at 30%, as the
+# partition's did in seq-route-3.
+CLUSTER_ECO_REROUTE ?= all
 
 # $(call cluster_route_settings,FROM,TO): the lines of the top's
 # configuration from one heading of its clock tree part up to the next
@@ -46,16 +52,21 @@ build/fsc_cluster/results/5_3_fillcell.odb: build/fsc_cluster/stamps/detailed_ro
 
 # Timing ECO on the routed database (flow/route_hooks/eco.tcl), whose result
 # stands as the routed database for the final stage. At the top it is left
-# out unless CLUSTER_ECO_STAGE = 1: it routes every signal net again from the guides
-# (about 28 GB and an hour and a half at 12 threads, as the top's detailed
-# route), and has not been run on the top yet.
+# out unless CLUSTER_ECO_STAGE = 1, with the top's routing layer settings
+# (fsc_cluster/eco_route.tcl) and buffers on the ring_clk tree's long leaf
+# wires (fsc_cluster/eco_clock_leaves.tcl) as hooks of the shared script.
+# It routes every signal net again from the guides, as the top's detailed
+# route does (about two hours at 12 threads).
 build/fsc_cluster/stamps/eco: build/fsc_cluster/results/5_3_fillcell.odb flow-force
 	$(call stamp,$@,build/fsc_cluster/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/clock_report.tcl \
-	  constraints/fsc_cluster.flow.sdc constraints/fsc_cluster.func.sdc,$(call cluster_route_settings,Detailed route,Final); echo CLUSTER_ECO_STAGE=$(CLUSTER_ECO_STAGE))
+	  flow/fsc_cluster/eco_route.tcl flow/fsc_cluster/eco_clock_leaves.tcl \
+	  constraints/fsc_cluster.flow.sdc constraints/fsc_cluster.func.sdc,$(call cluster_route_settings,Detailed route,Final); echo CLUSTER_ECO_STAGE=$(CLUSTER_ECO_STAGE) CLUSTER_ECO_REROUTE=$(CLUSTER_ECO_REROUTE))
 
 build/fsc_cluster/results/5_route.odb: build/fsc_cluster/stamps/eco
 ifeq ($(CLUSTER_ECO_STAGE),1)
-	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb $(call cluster_route_orfs,run RUN_SCRIPT=flow/route_hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco PARTITION_VIEWS=$(ROUTED_PARTITION_VIEWS))
+	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb ECO_REROUTE=$(CLUSTER_ECO_REROUTE) \
+	  ECO_ROUTE_TCL=flow/fsc_cluster/eco_route.tcl ECO_REPAIR_TCL=flow/fsc_cluster/eco_clock_leaves.tcl \
+	  $(call orfs,fsc_cluster,NUM_CORES=$(CLUSTER_DETAILED_ROUTE_CORES) run RUN_SCRIPT=flow/route_hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco PARTITION_VIEWS=$(ROUTED_PARTITION_VIEWS))
 	cp build/fsc_cluster/results/5_4_eco.odb $@
 else
 	cp build/fsc_cluster/results/5_3_fillcell.odb $@

@@ -50,7 +50,11 @@ Sign-off
    pass slew/func/TT (clocks): 55.25 ps (at most 60), 0 of 9430 pins over
    SIGNOFF FAIL fsc_seq (not signed off): 25 passed; failed: electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The shift mode repeats the slew figures. The run failed because the pending row that it read, ``fsc_seq:electrical:slew/*/SS``, named slew at SS alone, and slew at TT and FF was over the limit as well (none was in seq-route-6). The row now reads ``fsc_seq:electrical:slew/*``; the run was not repeated with it. DRC passed on all three of its items, so the return queue's V4 patches are clean in the partition's own run. Hold passes (+1.0 ps at the fast corner), as do gate-level simulation, equivalence and LVS. The figures are in ``runs/signoff.csv``.
+The shift mode repeats the slew figures. The run failed because the pending row that it read, ``fsc_seq:electrical:slew/*/SS``, named slew at SS alone, and slew at TT and FF was over the limit as well (none was in seq-route-6). The row now reads ``fsc_seq:electrical:slew/*``. The same command, repeated on the same final database with that row (4 jobs, 51 minutes, alone on the machine), gave the same figures at the items that miss and the verdict::
+
+   SIGNOFF OPEN fsc_seq (not signed off): 25 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+DRC passed on all three of its items, so the return queue's V4 patches are clean in the partition's own run. Hold passes (+1.0 ps at the fast corner), as do gate-level simulation, equivalence and LVS. The figures are in ``runs/signoff.csv``.
 
 The project's measures on this database: the drop at 1.25 times the virus power (``make ir-drop-seq``) is 0.569% on ``VDD`` and 0.558% on ``VSS`` against 0.5%, at ``delaybuf_13_clk`` (77.81, 73.98 um), the tree's delay buffer ahead of the banks' data gates; the SLVT share (``make slvt-share``) is 8.5% (4,527 of 53,312 cells).
 

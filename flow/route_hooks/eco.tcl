@@ -68,8 +68,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# A level's own settings for the incremental global route (ECO_ROUTE_TCL),
+# and its own changes inside it, ahead of the repairs (ECO_REPAIR_TCL):
+# the top sets its routing layers' adjustments and buffers long clock
+# leaves there. The partition sets neither.
+if {[info exists ::env(ECO_ROUTE_TCL)] && $::env(ECO_ROUTE_TCL) ne ""} {
+  source $::env(ECO_ROUTE_TCL)
+}
 remove_fillers
 global_route -start_incremental -allow_congestion
+if {[info exists ::env(ECO_REPAIR_TCL)] && $::env(ECO_REPAIR_TCL) ne ""} {
+  source $::env(ECO_REPAIR_TCL)
+}
 
 # Slew and load first (seq-route-3 left 51 pins over the 320 ps limit,
 # input port buffers' loads and hold cells' outputs), then setup and hold.
@@ -114,7 +124,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# With the level's own placement limits: the top's repair buffers on long
+# nets fall over the partitions, where no row is, and need up to 200 um
+# to reach one (DPL-0036 at the default). The partition sets none.
+detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
