@@ -322,5 +322,35 @@ These figures depend on the final layout, which the hand-off reads. Each value i
      - ``signoff run``
      - SIGNOFF FAIL (22 passed; slack, electrical, clocks, IR drop and levels open; routing and LVS pass but failed on stale pending rows)
      - release 1.0
+   * - ``clk`` insertion to any flop (SS)
+     - 595 ps
+     - ``make clock-tree``'s script
+     - 593.7 ps
+     - seq-route-7, cluster-route-9
+   * - ``clk`` skew (SS, FF)
+     - 100 ps
+     - ``make clock-tree``'s script
+     - 96.5, 96.4 ps
+     - seq-route-7, cluster-route-9
+   * - setup slack, functional mode (SS)
+     - 0
+     - sign-off, ``make flat-timing``'s script
+     - -10.4 ps partition, met at the top, -50.0 ps flat
+     - seq-route-7, cluster-route-9
+   * - hold slack (FF)
+     - 0
+     - sign-off, ``make flat-timing``'s script
+     - partition +1.0 ps, top -6.7 ps, flat -6.4 ps
+     - seq-route-7, cluster-route-9
+   * - sign-off verdict of ``fsc_seq``
+     - SIGNOFF PASS
+     - ``signoff run``
+     - SIGNOFF OPEN (25 passed; slack, electrical and IR drop open)
+     - seq-route-7
+   * - sign-off verdict of ``fsc_cluster``
+     - SIGNOFF PASS
+     - ``signoff run``
+     - none: the IR check ended in neither of two runs; slack, electrical and clocks open, levels cannot pass on the partition's OPEN run, the rest pass
+     - cluster-route-9
 
 The hand-off of release 1.0 was made from its final databases by ``make handoff`` (19 files, listed with their sizes and MD5 in ``MANIFEST``). The top's GDS holds the partitions merged (164.5 MB), and the partition's LEF gives ``VDD`` and ``VSS`` as 32 shapes each on M6. The block is not signed off, so these views carry the misses listed in the README. On cluster-route-9's final database the block's LEF rule (``make build/handoff/fsc_cluster/fsc_cluster.lef``) wrote ``VDD`` and ``VSS`` as 450 and 451 shapes on M9 and a pin for each of the 5,591 signal ports; the whole hand-off was not made from that layout.

@@ -376,5 +376,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      -  
      -  
      - 5,636 (global route)
+   * - cluster-eco-1
+     - fsc_cluster
+     - 0e71d4b
+     - timing ECO on cluster-route-9's routed database, changed nets only; stopped in the router's first iteration
+     - +2.0 (before the ECO)
+     - 0
+     - -6.1 at FF (before the ECO)
+     -  
+     - 454,508 at 30% of the first iteration
+     -  
 
 Each run has its record beside this file, under the run's name. Release 1.0 (commit 80b0de0, ``make signoff`` from a clean checkout) repeated seq-route-5 and cluster-route-7 figure for figure at every stage, and ``signoff.csv`` holds the figures of its sign-off runs (``--record``), written by the sign-off command. ``release-1.0.rst`` gives its verdicts and the project's measures.
