@@ -335,13 +335,13 @@ These figures depend on the final layout, which the hand-off reads. Each value i
    * - setup slack, functional mode (SS)
      - 0
      - sign-off, ``make flat-timing``'s script
-     - -10.4 ps partition, met at the top, -50.0 ps flat
-     - seq-route-7, cluster-route-9
+     - -10.4 ps partition, met at the top (+2.0 ps after its ECO), -50.0 ps flat (before the ECO)
+     - seq-route-7, cluster-route-9, cluster-eco-2
    * - hold slack (FF)
      - 0
      - sign-off, ``make flat-timing``'s script
-     - partition +1.0 ps, top -6.7 ps, flat -6.4 ps
-     - seq-route-7, cluster-route-9
+     - partition +1.0 ps, top -6.7 ps and +0.4 ps after its ECO, flat -6.4 ps (before the ECO)
+     - seq-route-7, cluster-route-9, cluster-eco-2
    * - sign-off verdict of ``fsc_seq``
      - SIGNOFF PASS
      - ``signoff run``

@@ -4,8 +4,9 @@ CLUSTER_ROUTE_CORES = 6
 # The detailed route runs alone on the machine, at twice the threads
 CLUSTER_DETAILED_ROUTE_CORES = 12
 # The top's own switch: the partition's ECO_STAGE (route.mk, included first)
-# is 1, and in cluster-route-6 it started the ECO at the top as well.
-CLUSTER_ECO_STAGE ?= 0
+# is 1, and in cluster-route-6 it started the ECO at the top as well. On
+# since run cluster-eco-2, which closed the top's hold at sign-off.
+CLUSTER_ECO_STAGE ?= 1
 # The top's ECO routes every signal net again from the guides
 # (ECO_REROUTE = all), at 12 threads. With only the changed nets' wires
 # removed (touched, run cluster-eco-1), its detailed route went from no
@@ -51,8 +52,8 @@ build/fsc_cluster/results/5_3_fillcell.odb: build/fsc_cluster/stamps/detailed_ro
 	$(call orfs,fsc_cluster,NUM_CORES=$(CLUSTER_DETAILED_ROUTE_CORES) do-5_2_route do-5_3_fillcell)
 
 # Timing ECO on the routed database (flow/route_hooks/eco.tcl), whose result
-# stands as the routed database for the final stage. At the top it is left
-# out unless CLUSTER_ECO_STAGE = 1, with the top's routing layer settings
+# stands as the routed database for the final stage; CLUSTER_ECO_STAGE = 0
+# leaves it out. It runs with the top's routing layer settings
 # (fsc_cluster/eco_route.tcl) and buffers on the ring_clk tree's long leaf
 # wires (fsc_cluster/eco_clock_leaves.tcl) as hooks of the shared script.
 # It routes every signal net again from the guides, as the top's detailed

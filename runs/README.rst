@@ -386,5 +386,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      -  
      - 454,508 at 30% of the first iteration
      -  
+   * - cluster-eco-2
+     - fsc_cluster
+     - 0e71d4b
+     - timing ECO on cluster-route-9's routed database, every net routed again, then the final stage
+     - +2.0 (final report)
+     - 0
+     - +0.4 at FF (final report)
+     -  
+     - 0 (router)
+     - 5,695 (final)
 
 Each run has its record beside this file, under the run's name. Release 1.0 (commit 80b0de0, ``make signoff`` from a clean checkout) repeated seq-route-5 and cluster-route-7 figure for figure at every stage, and ``signoff.csv`` holds the figures of its sign-off runs (``--record``), written by the sign-off command. ``release-1.0.rst`` gives its verdicts and the project's measures.

@@ -10,7 +10,7 @@ Release 1.0 placed (`make build/block.png`): the top's cells, the instruction st
 
 Release 1.0 is commit 80b0de0. `make signoff` built it from a clean checkout, both levels from RTL to GDS, ran the sign-off command on each level with `--record` and then `--release`, and then the project's own measures. Its layouts repeat runs seq-route-5 (the partition) and cluster-route-7 (the top) figure for figure. **The design is not signed off**, neither in release 1.0 nor after it. Release 1.0's partition run gave SIGNOFF OPEN (24 checks pass) and its top run SIGNOFF FAIL (`runs/release-1.0.rst`). `make handoff` builds the hand-off views from the final databases of the build in `build/`, as `doc/integration.rst` describes.
 
-After release 1.0, the reset repair (commit 8c05eca: no block port or partition link takes a transfer on the edge at which a reset clears the logic behind it, with the bench's `+test=reset_edge`) was laid out again at both levels, with the return queue column's V4 vias changed (commit ab41ae6) so that rule M4.W.3 of the top's last run cannot recur. Run seq-route-7 built the partition from synthesis with `make final-seq views-seq-final` at commit ab41ae6. Its sign-off run (`signoff run signoff/fsc_seq.toml --record`, repeated with the pending row for slew at every corner) gives **SIGNOFF OPEN with 25 checks passed**: setup (-10.4 ps at SS at 2 endpoints, a reset path that the ECO's full reroute lengthened), slew (64 pins over 320 ps at SS, 13 at TT, 14 at FF) and the IR drop (0.432% against 0.4%) are open; hold (+1.0 ps), port skew (34.7 ps), clock slew (55.3 ps at TT), DRC and LVS pass. Run cluster-route-9 built the top on this partition (placement on its placed views, clock tree and routing on its global-route views, `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt`, the final merge on its final GDS): routed with no violation, setup +15.8 ps and hold -3.7 ps at FF in the flow's final report, SLVT 11.6%. Its sign-off run (`signoff run signoff/fsc_cluster.toml --record`, on the partition's final views) was made twice, and neither run's IR check ended (the second was still running it after 2 h 40 min), so **the top has no verdict on this layout**. Every other check ended: DRC, LVS, routing, setup, bench, gate-level simulation, mutants, equivalence, coverage, grid, power, constraints and exceptions pass, and three are open on the pending list: hold misses by 6.7 ps at FF (22 endpoints, texture return inputs into the east port registers), slew is over 320 ps at 159 pins at SS, and clock slew at TT is 141.4 ps at 2 reset synchronizer pins. The levels check reads the partition's OPEN run, so it cannot pass. The top's timing ECO on this database (run cluster-eco-1 with only the changed nets routed again) was stopped when its router's count rose to 454,508 violations; run cluster-eco-2 routes every net again and had not ended when this was committed. On the two final databases the project's flat timing fails (setup -50.0 ps at SS, hold -6.4 ps at FF) and so does the clock measure (366 ps inside a partition against 350, link skew up to 86 ps), while the flat insertion (593.7 ps) and skew (96.5 ps) pass.
+After release 1.0, the reset repair (commit 8c05eca: no block port or partition link takes a transfer on the edge at which a reset clears the logic behind it, with the bench's `+test=reset_edge`) was laid out again at both levels, with the return queue column's V4 vias changed (commit ab41ae6) so that rule M4.W.3 of the top's last run cannot recur. Run seq-route-7 built the partition from synthesis with `make final-seq views-seq-final` at commit ab41ae6. Its sign-off run (`signoff run signoff/fsc_seq.toml --record`, repeated with the pending row for slew at every corner) gives **SIGNOFF OPEN with 25 checks passed**: setup (-10.4 ps at SS at 2 endpoints, a reset path that the ECO's full reroute lengthened), slew (64 pins over 320 ps at SS, 13 at TT, 14 at FF) and the IR drop (0.432% against 0.4%) are open; hold (+1.0 ps), port skew (34.7 ps), clock slew (55.3 ps at TT), DRC and LVS pass. Run cluster-route-9 built the top on this partition (placement on its placed views, clock tree and routing on its global-route views, `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt`, the final merge on its final GDS): routed with no violation, setup +15.8 ps and hold -3.7 ps at FF in the flow's final report, SLVT 11.6%. Its sign-off run (`signoff run signoff/fsc_cluster.toml --record`, on the partition's final views) was made twice, and neither run's IR check ended (the second was still running it after 2 h 40 min), so **the top has no verdict on this layout**. Every other check ended: DRC, LVS, routing, setup, bench, gate-level simulation, mutants, equivalence, coverage, grid, power, constraints and exceptions pass, and three are open on the pending list: hold misses by 6.7 ps at FF (22 endpoints, texture return inputs into the east port registers), slew is over 320 ps at 159 pins at SS, and clock slew at TT is 141.4 ps at 2 reset synchronizer pins. The levels check reads the partition's OPEN run, so it cannot pass. The top's timing ECO then ran on cluster-route-9's routed database as run cluster-eco-2 (`CLUSTER_ECO_STAGE=1`, now the default: slew and hold repair on the extracted routes, ten buffers on the `ring_clk` tree's long leaf wires, every signal net routed again, then the final stage; run cluster-eco-1, which routed only the changed nets again, was stopped when its router's count rose to 454,508 violations). It routed with no violation, and sign-off's slack and electrical checks on its final database (`--only`) read **hold met at every corner** (+0.4 ps at FF) and setup +2.0 ps at SS, with slew over 320 ps at 27 pins at SS (159 before), 27 at TT and 54 at FF, worst at an output port buffer on a lane link that the repairs may not touch. Its clocks check passes all 16 items, clock slew at TT included (141.4 ps at 2 pins before the ECO), so the pending rows for hold and clock slew are gone. The build now holds cluster-eco-2; its DRC, LVS and the other layout checks were still running when this was committed, and the whole run with its verdict has not been made on it. On seq-route-7's and cluster-route-9's final databases (before the top's ECO) the project's flat timing fails (setup -50.0 ps at SS, hold -6.4 ps at FF) and so does the clock measure (366 ps inside a partition against 350, link skew up to 86 ps), while the flat insertion (593.7 ps) and skew (96.5 ps) pass.
 
 Closed at the partition in seq-route-7: function (bench, gate-level simulation, mutants, coverage), logic (equivalence, structure, clock crossings), placement, macros, power grid, routing, DRC, LVS, clocks, constraints and exceptions. Each open item is listed in `signoff/pending` with its figure and cause. The project's measure of the partition's drop reads 0.569% (VDD) at 1.25 times the virus power against 0.5%, at the clock tree's delay buffer `delaybuf_13_clk`, and the four-state reset check passes on the RTL.
 
@@ -20,8 +20,8 @@ Release 1.0 is commit 80b0de0 from a clean checkout. The next column gives the l
 
 | Target | Specification | Release 1.0 | seq-route-7 and cluster-route-9 | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty | missed: `fsc_seq` -7.3 ps, `fsc_cluster` -60.1 ps, flat -60.1 ps | `fsc_seq` missed, -10.4 ps at 2 endpoints (sign-off); `fsc_cluster` met (sign-off), +15.8 ps in the flow's final report (on the partition's global-route views); flat -50.0 ps at 198 endpoints, from the quad distributor's `launch_valid` into the partitions' reset path to `g_bank[0].u_bank/data_q[158]` (`make flat-timing`) | seq-route-7, cluster-route-9 |
-| Hold at SS and FF | no negative slack | missed: `fsc_seq` -5.5 ps (SS), -17.1 ps (FF); `fsc_cluster` -8.9 ps at FF; flat -17.1 ps at FF | `fsc_seq` met (+1.0 ps); `fsc_cluster` missed, -6.7 ps at FF at 22 endpoints (sign-off), -3.7 ps in the flow's final report; flat -6.4 ps at FF at 10 endpoints, +4.6 ps at SS | seq-route-7, cluster-route-9 |
+| Core clock, slow corner | 937.5 MHz (1.0667 ns), 32 ps setup uncertainty | missed: `fsc_seq` -7.3 ps, `fsc_cluster` -60.1 ps, flat -60.1 ps | `fsc_seq` missed, -10.4 ps at 2 endpoints (sign-off); `fsc_cluster` met (sign-off), +15.8 ps in the flow's final report (on the partition's global-route views), +2.0 ps after the ECO of cluster-eco-2 (sign-off's slack check); flat -50.0 ps at 198 endpoints, from the quad distributor's `launch_valid` into the partitions' reset path to `g_bank[0].u_bank/data_q[158]` (`make flat-timing`) | seq-route-7, cluster-route-9, cluster-eco-2 |
+| Hold at SS and FF | no negative slack | missed: `fsc_seq` -5.5 ps (SS), -17.1 ps (FF); `fsc_cluster` -8.9 ps at FF; flat -17.1 ps at FF | `fsc_seq` met (+1.0 ps); `fsc_cluster` missed in cluster-route-9, -6.7 ps at FF at 22 endpoints (sign-off), and met after the ECO of cluster-eco-2, +0.4 ps at FF (sign-off's slack check); flat -6.4 ps at FF at 10 endpoints, +4.6 ps at SS | seq-route-7, cluster-route-9, cluster-eco-2 |
 | SLVT share | at most 28% of cells | 11.9% of `fsc_seq` at global placement | `fsc_seq` 8.5% (4,527 of 53,312 cells); `fsc_cluster` 11.6% (3,808 of 32,719 cells) (`make slvt-share`) | seq-route-7, cluster-route-9 |
 | Issue rate | at least 750 per mille at 12 and 16 groups | 805 at 12 groups, 902 at 16 (`make throughput-groups`) | 805 (sign-off bench) | commit 8c05eca |
 | Groups in flight | 12 to 16 | 12 | 12 | seq-synth-1 |
@@ -57,7 +57,7 @@ bash .ci/run
 
 It runs the sign-off command's lock, design, bench and mutant checks at both levels and coverage at the top, the partition's flow through global placement with its constraint and supply checks, the early sign-off of both levels, the floorplan and scan check, and the four-state reset check.
 
-`make signoff` takes both levels from a clean checkout to GDS, runs the sign-off command on each (the partition's beside the top's layout) and then the project's own scripts, and prints every verdict. Release 1.0 took 5 h 46 min on 15 cores. `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` adds a run by the release bars (`signoff run --release`, in `build/signoff/LEVEL.release`) after each level's own run. Single stages: `make place-seq`, `make cts-seq`, `make route-seq` (with the timing ECO on the routed database, `ECO_STAGE=0` leaves it out), `make final-seq`, `make views-seq-final`, and `make place-cluster`, `make cts-cluster`, `make route-cluster`, `make final-cluster` for the top, which reads the routed partition's views. The project's own measures run outside CI, each with a planted failing case (`-fault`): `make scan-shift`, `make xstate`, `make ir-drop` (with `make ir-maps`), `make flat-timing` and `make clock-tree`. `make slvt-share` counts the SLVT share of each level's own cells on its final database against the specification's 28%, with `make slvt-share-fault` as its planted case. `make handoff` writes the hand-off views, `make build/block.png` the picture above, and `make virus-vectors` and `make throughput-groups` the workloads of `doc/workloads.rst`. Two switches default to 1 since run seq-route-6 and were 0 in release 1.0: `CTS_SPLIT_AT_MACROS` (clock gates split at the macros, run seq-cts-3) and `QUEUE_COLUMN_POWER` (the return queue column's grid and clock taps, run seq-ir-2). Results go to `build/`, which may be a link to a cache folder.
+`make signoff` takes both levels from a clean checkout to GDS, runs the sign-off command on each (the partition's beside the top's layout) and then the project's own scripts, and prints every verdict. Release 1.0 took 5 h 46 min on 15 cores. `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` adds a run by the release bars (`signoff run --release`, in `build/signoff/LEVEL.release`) after each level's own run. Single stages: `make place-seq`, `make cts-seq`, `make route-seq` (with the timing ECO on the routed database, `ECO_STAGE=0` leaves it out), `make final-seq`, `make views-seq-final`, and `make place-cluster`, `make cts-cluster`, `make route-cluster` (with the top's timing ECO, `CLUSTER_ECO_STAGE=0` leaves it out), `make final-cluster` for the top, which reads the routed partition's views. The project's own measures run outside CI, each with a planted failing case (`-fault`): `make scan-shift`, `make xstate`, `make ir-drop` (with `make ir-maps`), `make flat-timing` and `make clock-tree`. `make slvt-share` counts the SLVT share of each level's own cells on its final database against the specification's 28%, with `make slvt-share-fault` as its planted case. `make handoff` writes the hand-off views, `make build/block.png` the picture above, and `make virus-vectors` and `make throughput-groups` the workloads of `doc/workloads.rst`. Two switches default to 1 since run seq-route-6 and were 0 in release 1.0: `CTS_SPLIT_AT_MACROS` (clock gates split at the macros, run seq-cts-3) and `QUEUE_COLUMN_POWER` (the return queue column's grid and clock taps, run seq-ir-2). Results go to `build/`, which may be a link to a cache folder.
 
 Tools it needs, all as installed on the build machine: the `signoff` command (the project's sign-off, configured in `signoff/`), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout, ImageMagick and Python 3.
 
