@@ -389,12 +389,12 @@ One row for each run that decided something, failed ones too. Figures are at the
    * - cluster-eco-2
      - fsc_cluster
      - 0e71d4b
-     - timing ECO on cluster-route-9's routed database, every net routed again, then the final stage
-     - +2.0 (final report)
+     - timing ECO on cluster-route-9's routed database, every net routed again, then the final stage; sign-off with ``--only``, all but the IR drop and levels
+     - +2.0 (sign-off)
      - 0
-     - +0.4 at FF (final report)
+     - +0.4 at FF (sign-off)
      -  
-     - 0 (router)
+     - 0 (router), sign-off DRC passes
      - 5,695 (final)
 
 Each run has its record beside this file, under the run's name. Release 1.0 (commit 80b0de0, ``make signoff`` from a clean checkout) repeated seq-route-5 and cluster-route-7 figure for figure at every stage, and ``signoff.csv`` holds the figures of its sign-off runs (``--record``), written by the sign-off command. ``release-1.0.rst`` gives its verdicts and the project's measures.

@@ -43,7 +43,7 @@ The flat setup miss is the partition's own reset path (seq-route-7), entered fro
 Sign-off
 --------
 
-``signoff run signoff/fsc_cluster.toml --record`` on the final database and the partition's final views, twice: the first (12 jobs) was ended by the end of its session, the second (8 jobs, beside the top's ECO run cluster-eco-2) had run its IR check for 2 h 40 min when this record was committed. In both, every check but ``ir`` and ``levels`` ended, with the same items; the second's::
+``signoff run signoff/fsc_cluster.toml --record`` on the final database and the partition's final views, twice: the first (12 jobs) was ended by the end of its session, the second (8 jobs, beside the top's ECO run cluster-eco-2) was stopped after 4 h 20 min in its IR check, which was then solving ``VDD`` for the third time. In both, every check but ``ir`` and ``levels`` ended, with the same items; the second's::
 
    fail slew/func/SS: 159 pins over; worst wire8725/A 0.6079 ns (at most 0.32), output3062/A 0.5479 ns (at most 0.32)
    fail slew/func/TT: 59 pins over; worst wire8725/A 0.6076 ns (at most 0.32), output3062/A 0.5248 ns (at most 0.32)
@@ -53,7 +53,7 @@ Sign-off
    PASS  lvs          7 of 7 items passed, 1733 s
    PASS  drc          3 of 3 items passed, 4344 s
 
-The shift mode repeats each figure. Each fail is on the pending list, so these checks are open. Setup, DRC (on 300 of the die's 1,496 windows, as the command draws them), LVS, routing, bench, gate-level simulation, mutants, equivalence, coverage, grid, power, constraints and exceptions pass. The ``ir`` check wrote its ``VSS`` solution 61 minutes after it began (14:54) and again at 15:43, with about 45 minutes between solutions in which only the command's own process ran; it had written nothing for ``VDD`` by 16:25. It had not ended, so the top has no IR figure and no verdict on this layout. The ``levels`` check reads the partition's run, which is OPEN, so it cannot pass.
+The shift mode repeats each figure. Each fail is on the pending list, so these checks are open. Setup, DRC (on 300 of the die's 1,496 windows, as the command draws them), LVS, routing, bench, gate-level simulation, mutants, equivalence, coverage, grid, power, constraints and exceptions pass. The ``ir`` check wrote its ``VSS`` solution 61 minutes after it began (14:54) and again at 15:43, with about 45 minutes between solutions in which only the command's own process ran; it then began solving ``VDD`` at 16:33 and again at about 17:26 and at 18:14. It had not ended when it was stopped, so the top has no IR figure and no verdict on this layout. The ``levels`` check reads the partition's run, which is OPEN, so it cannot pass.
 
 Where the open items come from, read on the sign-off database in ``sta`` at TT: the clock pin over the limit is a reset synchronizer register clocked over 112 um of wire by one placement buffer (``max_length8754``, whose own input is 85 um from its ``ring_clk`` leaf buffer), and the worst slew pins are the inputs of wire buffers on long nets (``wire8725`` behind ``load_slew8726``) and of output port buffers behind a partition's lane output (``output3062``, driven by ``u_seq1``). Runs cluster-eco-1 and cluster-eco-2 aim the top's ECO at these and at the hold misses.
 

@@ -10,7 +10,7 @@ Release 1.0 placed (`make build/block.png`): the top's cells, the instruction st
 
 Release 1.0 is commit 80b0de0. `make signoff` built it from a clean checkout, both levels from RTL to GDS, ran the sign-off command on each level with `--record` and then `--release`, and then the project's own measures. Its layouts repeat runs seq-route-5 (the partition) and cluster-route-7 (the top) figure for figure. **The design is not signed off**, neither in release 1.0 nor after it. Release 1.0's partition run gave SIGNOFF OPEN (24 checks pass) and its top run SIGNOFF FAIL (`runs/release-1.0.rst`). `make handoff` builds the hand-off views from the final databases of the build in `build/`, as `doc/integration.rst` describes.
 
-After release 1.0, the reset repair (commit 8c05eca: no block port or partition link takes a transfer on the edge at which a reset clears the logic behind it, with the bench's `+test=reset_edge`) was laid out again at both levels, with the return queue column's V4 vias changed (commit ab41ae6) so that rule M4.W.3 of the top's last run cannot recur. Run seq-route-7 built the partition from synthesis with `make final-seq views-seq-final` at commit ab41ae6. Its sign-off run (`signoff run signoff/fsc_seq.toml --record`, repeated with the pending row for slew at every corner) gives **SIGNOFF OPEN with 25 checks passed**: setup (-10.4 ps at SS at 2 endpoints, a reset path that the ECO's full reroute lengthened), slew (64 pins over 320 ps at SS, 13 at TT, 14 at FF) and the IR drop (0.432% against 0.4%) are open; hold (+1.0 ps), port skew (34.7 ps), clock slew (55.3 ps at TT), DRC and LVS pass. Run cluster-route-9 built the top on this partition (placement on its placed views, clock tree and routing on its global-route views, `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt`, the final merge on its final GDS): routed with no violation, setup +15.8 ps and hold -3.7 ps at FF in the flow's final report, SLVT 11.6%. Its sign-off run (`signoff run signoff/fsc_cluster.toml --record`, on the partition's final views) was made twice, and neither run's IR check ended (the second was still running it after 2 h 40 min), so **the top has no verdict on this layout**. Every other check ended: DRC, LVS, routing, setup, bench, gate-level simulation, mutants, equivalence, coverage, grid, power, constraints and exceptions pass, and three are open on the pending list: hold misses by 6.7 ps at FF (22 endpoints, texture return inputs into the east port registers), slew is over 320 ps at 159 pins at SS, and clock slew at TT is 141.4 ps at 2 reset synchronizer pins. The levels check reads the partition's OPEN run, so it cannot pass. The top's timing ECO then ran on cluster-route-9's routed database as run cluster-eco-2 (`CLUSTER_ECO_STAGE=1`, now the default: slew and hold repair on the extracted routes, ten buffers on the `ring_clk` tree's long leaf wires, every signal net routed again, then the final stage; run cluster-eco-1, which routed only the changed nets again, was stopped when its router's count rose to 454,508 violations). It routed with no violation, and sign-off's slack and electrical checks on its final database (`--only`) read **hold met at every corner** (+0.4 ps at FF) and setup +2.0 ps at SS, with slew over 320 ps at 27 pins at SS (159 before), 27 at TT and 54 at FF, worst at an output port buffer on a lane link that the repairs may not touch. Its clocks check passes all 16 items, clock slew at TT included (141.4 ps at 2 pins before the ECO), so the pending rows for hold and clock slew are gone. The build now holds cluster-eco-2; its DRC, LVS and the other layout checks were still running when this was committed, and the whole run with its verdict has not been made on it. On seq-route-7's and cluster-route-9's final databases (before the top's ECO) the project's flat timing fails (setup -50.0 ps at SS, hold -6.4 ps at FF) and so does the clock measure (366 ps inside a partition against 350, link skew up to 86 ps), while the flat insertion (593.7 ps) and skew (96.5 ps) pass.
+After release 1.0, the reset repair (commit 8c05eca: no block port or partition link takes a transfer on the edge at which a reset clears the logic behind it, with the bench's `+test=reset_edge`) was laid out again at both levels, with the return queue column's V4 vias changed (commit ab41ae6) so that rule M4.W.3 of the top's last run cannot recur. Run seq-route-7 built the partition from synthesis with `make final-seq views-seq-final` at commit ab41ae6. Its sign-off run (`signoff run signoff/fsc_seq.toml --record`, repeated with the pending row for slew at every corner) gives **SIGNOFF OPEN with 25 checks passed**: setup (-10.4 ps at SS at 2 endpoints, a reset path that the ECO's full reroute lengthened), slew (64 pins over 320 ps at SS, 13 at TT, 14 at FF) and the IR drop (0.432% against 0.4%) are open; hold (+1.0 ps), port skew (34.7 ps), clock slew (55.3 ps at TT), DRC and LVS pass. Run cluster-route-9 built the top on this partition (placement on its placed views, clock tree and routing on its global-route views, `ROUTED_PARTITION_VIEWS=build/fsc_seq/views_grt`, the final merge on its final GDS): routed with no violation, setup +15.8 ps and hold -3.7 ps at FF in the flow's final report, SLVT 11.6%. Its sign-off run (`signoff run signoff/fsc_cluster.toml --record`, on the partition's final views) was made twice, and neither run's IR check ended (the second was stopped after 4 h 20 min in it, still re-solving `VDD`), so **the top has no verdict on this layout**. Every other check ended: DRC, LVS, routing, setup, bench, gate-level simulation, mutants, equivalence, coverage, grid, power, constraints and exceptions pass, and three are open on the pending list: hold misses by 6.7 ps at FF (22 endpoints, texture return inputs into the east port registers), slew is over 320 ps at 159 pins at SS, and clock slew at TT is 141.4 ps at 2 reset synchronizer pins. The levels check reads the partition's OPEN run, so it cannot pass. The top's timing ECO then ran on cluster-route-9's routed database as run cluster-eco-2 (`CLUSTER_ECO_STAGE=1`, now the default: slew and hold repair on the extracted routes, ten buffers on the `ring_clk` tree's long leaf wires, every signal net routed again, then the final stage; run cluster-eco-1, which routed only the changed nets again, was stopped when its router's count rose to 454,508 violations). It routed with no violation, and sign-off's slack and electrical checks on its final database (`--only`) read **hold met at every corner** (+0.4 ps at FF) and setup +2.0 ps at SS, with slew over 320 ps at 27 pins at SS (159 before), 27 at TT and 54 at FF, worst at an output port buffer on a lane link that the repairs may not touch. Its clocks check passes all 16 items, clock slew at TT included (141.4 ps at 2 pins before the ECO), so the pending rows for hold and clock slew are gone. The build now holds cluster-eco-2. The other layout checks on it, run with `--only` (placement, size, design, structure, crossings, parasitics, equivalence, corners, grid, power, macros, gate-level simulation, exceptions, constraints, routing, LVS and DRC on 300 of the die's 1,496 windows), pass all 18. The IR drop and the levels check were not run on it, so the top has no whole sign-off run and no verdict on this layout. On seq-route-7's and cluster-route-9's final databases (before the top's ECO) the project's flat timing fails (setup -50.0 ps at SS, hold -6.4 ps at FF) and so does the clock measure (366 ps inside a partition against 350, link skew up to 86 ps), while the flat insertion (593.7 ps) and skew (96.5 ps) pass.
 
 Closed at the partition in seq-route-7: function (bench, gate-level simulation, mutants, coverage), logic (equivalence, structure, clock crossings), placement, macros, power grid, routing, DRC, LVS, clocks, constraints and exceptions. Each open item is listed in `signoff/pending` with its figure and cause. The project's measure of the partition's drop reads 0.569% (VDD) at 1.25 times the virus power against 0.5%, at the clock tree's delay buffer `delaybuf_13_clk`, and the four-state reset check passes on the RTL.
 
@@ -30,7 +30,7 @@ Release 1.0 is commit 80b0de0 from a clean checkout. The next column gives the l
 | Outline | near 1.3:1, partitions at 54% | 438.32 x 332.64 um (1.32:1); partition 167.13 x 155.25 um, 57.4% after routing | 57.2% | `doc/floorplan.rst` |
 | Scan | chains of at most 500 flops | 407 in the partition, 482 in the top; shift passes on all 112 chains | partition chains as in release 1.0 (24, 407 flops at most); the shift simulation was not run on this layout | `make scan-shift` |
 | Clock insertion and skew | at most 595 ps (350 in a partition, 245 to its pins), skew 100 ps, 15 ps at the links | missed: 633.6 ps (405.7 inside a partition), skew 122.5 ps, link skew 56 to 90 ps; partition port skew 73.7 ps | partition port skew 34.7 ps (passes), clock slew 55.3 ps at TT (passes); partition tree 363.8 ps max and 56.1 ps skew at SS (flow); flat insertion 593.7 ps at SS (passes 595), skew 96.5 ps at SS and 96.4 ps at FF (pass), 218 to 227 ps to the partition pins (pass), 366 ps inside a partition (misses 350), link skew up to 86 ps against 15 ps (`make clock-tree`) | seq-route-7, cluster-route-9 |
-| Static IR drop | 0.4% partition, 2.0% top at virus power (3% together at 1.25 times) | missed: sign-off 0.54% and 7.89% (VDD); project's measure 0.65% and 6.58% together | partition missed: sign-off 0.432% (VSS), measure 0.569% at 1.25 times against 0.5%; top: sign-off's IR check ended in neither of the top's two runs (the second had run its IR check for 2 h 40 min), and the project's measure of the top was not run on this layout | seq-route-7, cluster-route-9, `doc/ir.rst` |
+| Static IR drop | 0.4% partition, 2.0% top at virus power (3% together at 1.25 times) | missed: sign-off 0.54% and 7.89% (VDD); project's measure 0.65% and 6.58% together | partition missed: sign-off 0.432% (VSS), measure 0.569% at 1.25 times against 0.5%; top: sign-off's IR check ended in neither of the top's two runs on cluster-route-9 (the second was stopped after 4 h 20 min in it) and was not run on cluster-eco-2; the project's measure of the top was not run on either | seq-route-7, cluster-route-9, `doc/ir.rst` |
 | Routing | partitions to M6, top to M7 | both routed with no violation; DRC and LVS pass | partition routed with no violation, DRC and LVS pass; top routed with no violation by the router (detailed route 1 h 54 min at 12 threads), and sign-off's DRC (on 300 of the die's 1,496 windows, as the command draws them) and LVS pass | seq-route-7, cluster-route-9 |
 | Mutants | 85% of 30, 70% in control | pass at both levels | pass at both levels | `make mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% | pass | `make coverage` |
