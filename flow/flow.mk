@@ -27,22 +27,29 @@ endef
 # routed database (flow/route_hooks/eco.tcl), one round a session, until a
 # round finds its input meeting the stage's targets (met) or meets them by
 # flavour swaps alone (swapped); a round that repaired and routed again
-# (routed) is timed by the next. After ECO_ROUNDS rounds with the last one
-# routed, the stage fails unless ECO_ALLOW_UNMET = 1. The last round's
-# database becomes 5_route.odb.
+# (routed) is timed by the next. Round ECO_ROUNDS only times its input
+# (ECO_TIME_ONLY): it passes it on if it meets the targets or the swaps
+# meet them, and otherwise reads it as unmet, and the stage fails unless
+# ECO_ALLOW_UNMET = 1, which passes that timed input on. So the database
+# that becomes 5_route.odb is always one that a round has timed.
 ECO_ROUNDS ?= 4
 ECO_ALLOW_UNMET ?= 0
 define eco_rounds
 	input=5_3_fillcell.odb; status=none; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_$$round.odb $(2) \
+	  ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_$$round.odb ECO_TIME_ONLY=$$([ $$round = $(ECO_ROUNDS) ] && echo 1 || echo 0) $(2) \
 	    $(call orfs,$(1),$(3) run RUN_SCRIPT=flow/route_hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round) || exit 1; \
 	  status=$$(cat build/$(1)/results/5_4_eco_$$round.status) || exit 1; \
-	  input=5_4_eco_$$round.odb; echo "ECO round $$round of $(1): $$status"; \
+	  echo "ECO round $$round of $(1): $$status"; \
+	  [ "$$status" = unmet ] && break; \
+	  input=5_4_eco_$$round.odb; \
 	  [ "$$status" = routed ] || break; \
 	done; \
-	if [ "$$status" = routed ] && [ "$(ECO_ALLOW_UNMET)" != 1 ]; then \
-	  echo "ECO of $(1): round $$round routed again and is not timed after $(ECO_ROUNDS) rounds (ECO_ROUNDS)" >&2; exit 1; \
+	if [ "$$status" = routed ]; then \
+	  echo "ECO of $(1): round $$round routed again and is not timed" >&2; exit 1; \
+	fi; \
+	if [ "$$status" = unmet ] && [ "$(ECO_ALLOW_UNMET)" != 1 ]; then \
+	  echo "ECO of $(1): round $$round, the last (ECO_ROUNDS), timed $$input and found it short of the targets" >&2; exit 1; \
 	fi; \
 	cp build/$(1)/results/$$input build/$(1)/results/5_route.odb
 endef

@@ -4,16 +4,17 @@
 # failing paths change threshold flavour (LVT to SLVT, the same footprint
 # and pins, so no wire changes); otherwise hold, slew and setup are
 # repaired and the changed nets are routed again. The make rule runs rounds
-# until one finds the result met (ECO_ROUNDS), so that no routing after the
-# last repair goes to the final stage untimed.
+# until one finds the result met, the last of them (ECO_ROUNDS) timing
+# only, so that no routing after the last repair goes to the final stage
+# untimed.
 #
 # The flow's hold repair ends at the clock tree with placement parasitics;
 # global routing adds wire and skew, and its own hold pass is left out
 # (six seconds an endpoint, global_route_repair.tcl). This stage closes
 # hold where sign-off measures it. Input: ECO_INPUT (a routed and filled
 # database), output: ECO_OUTPUT, with the round's verdict in
-# ECO_OUTPUT's name with .status (met, swapped or routed) and reports under
-# REPORTS_DIR/5_4_eco_*.
+# ECO_OUTPUT's name with .status (met, swapped, routed, or unmet in a
+# round that only times) and reports under REPORTS_DIR/5_4_eco_*.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 
@@ -169,7 +170,16 @@ if {[eco_met $figures {hold slew}]} {
   foreach swap [lreverse $swapped] {
     [lindex $swap 0] swapMaster [lindex $swap 1]
   }
-  utl::info FLW 966 "ECO: flavour swaps alone miss the targets; undone, the round repairs and routes."
+  utl::info FLW 966 "ECO: flavour swaps alone miss the targets; undone."
+}
+
+# The last round (ECO_TIME_ONLY = 1) only times: its input, short of the
+# targets, is read as unmet and nothing is written, so that no database
+# routed after its last repair goes on untimed.
+if {[info exists ::env(ECO_TIME_ONLY)] && $::env(ECO_TIME_ONLY) == 1} {
+  eco_status unmet
+  utl::info FLW 989 "ECO: the input misses the targets and this round only times; read as unmet."
+  exit
 }
 
 # A net that a repair changes keeps the parasitics of its extracted route
