@@ -52,10 +52,10 @@ build/fsc_cluster/results/5_3_fillcell.odb: build/fsc_cluster/stamps/detailed_ro
 	$(call orfs,fsc_cluster,NUM_CORES=$(CLUSTER_DETAILED_ROUTE_CORES) do-5_2_route do-5_3_fillcell)
 
 # Timing ECO on the routed database in rounds (eco_rounds in flow/flow.mk),
-# whose last result stands as the routed database for the final stage;
+# whose last timed database stands as the routed one for the final stage;
 # CLUSTER_ECO_STAGE = 0 leaves it out. It runs with the top's routing layer
-# settings (fsc_cluster/eco_route.tcl), buffers on the ring_clk tree's
-# long leaf wires (fsc_cluster/eco_clock_leaves.tcl) and on the quad links'
+# settings (fsc_cluster/eco_route.tcl), the ring_clk tree's long leaf
+# wires moved onto the partitions' trunks or buffered (fsc_cluster/eco_clock_leaves.tcl) and on the quad links'
 # clock roots (fsc_cluster/eco_link_clocks.tcl) as hooks of the shared
 # script. A round that repairs takes about two hours at 12 threads.
 build/fsc_cluster/stamps/eco: build/fsc_cluster/results/5_3_fillcell.odb flow-force

@@ -35,7 +35,7 @@ build/fsc_seq/results/5_3_fillcell.odb: build/fsc_seq/stamps/detailed_route
 	$(call route_orfs,do-5_2_route do-5_3_fillcell)
 
 # Timing ECO on the routed database in rounds (eco_rounds in flow/flow.mk),
-# whose last result stands as the routed database for the final stage;
+# whose last timed database stands as the routed one for the final stage;
 # ECO_STAGE = 0 leaves it out, and the final stage takes the routed and
 # filled database as it is. A round that repairs removes every signal wire
 # and routes the partition again from the guides (about 22 GB and two

@@ -1,7 +1,7 @@
 seq-eco-4: the partition's timing ECO in rounds on seq-route-7's routed database
 =================================================================================
 
-seq-route-7's ECO repaired setup to +15.0 ps on its own estimates, then routed every signal net again and did not time the result, so the partition ended at -21.1 ps in the flow's final report and -10.4 ps in sign-off, with slew over 320 ps at 64 pins at SS, 13 at TT and 14 at FF. The ECO stage (``flow/route_hooks/eco.tcl``) now runs in rounds, one a session (``eco_rounds`` in ``flow/flow.mk``): each round times its routed input on the extracted parasitics against the stage's targets (setup and hold slack of at least 3 ps and 2 ps, no pin over 300 ps of slew) and either passes it on unchanged (``met``), meets the targets by changing the threshold flavour of cells on the failing setup paths without moving a wire (``swapped``), or repairs and routes every signal net again (``routed``), which the next round times. A routed round is never the last: after ``ECO_ROUNDS`` (4) the stage fails unless ``ECO_ALLOW_UNMET=1``.
+seq-route-7's ECO repaired setup to +15.0 ps on its own estimates, then routed every signal net again and did not time the result, so the partition ended at -21.1 ps in the flow's final report and -10.4 ps in sign-off, with slew over 320 ps at 64 pins at SS, 13 at TT and 14 at FF. The ECO stage (``flow/route_hooks/eco.tcl``) now runs in rounds, one a session (``eco_rounds`` in ``flow/flow.mk``): each round times its routed input on the extracted parasitics against the stage's targets (setup and hold slack of at least 3 ps and 2 ps, no pin over 300 ps of slew) and either passes it on unchanged (``met``), meets the targets by changing the threshold flavour of cells on the failing setup paths without moving a wire (``swapped``), or repairs and routes every signal net again (``routed``), which the next round times. At this run a routed round was never meant to be the last: after ``ECO_ROUNDS`` (4) the stage failed unless ``ECO_ALLOW_UNMET=1``, and with that switch the rule of this run's commit (b31f6ff) copied the last round's output to the final stage even when that round had repaired and routed again, so untimed. Since commit 71e09ae the last round (``ECO_ROUNDS``) only times its input; if the input misses the targets it is read as ``unmet``, the stage fails, and ``ECO_ALLOW_UNMET=1`` passes on that timed input, so only a database that a round has timed reaches the final stage.
 
 This run took seq-route-7's ECO result as its first round (the same script part, run at 8 threads) and ran the later rounds at 12 threads, by hand with the rule's commands: round 2 with the script of commit b31f6ff less its wire slew part (``eco_rc_nets.tcl``), rounds 3 and 4 with that commit's script. The final stage, the views (one corner a session) and the GDS followed with the rule's commands.
 
@@ -23,7 +23,7 @@ Its input read as round 2's session had read it after routing. The new part spli
 Round 4
 -------
 
-Its input read setup +11.5 ps, hold +8.1 ps and 14 pins over 300 ps of slew, the figures that round 3's session had read after routing, so the target missed on slew alone. It split one more net (``u_operand_collector/net13331``, 105 loads, 305 ps, 4 buffers) and was stopped before its router, since its routing and a fifth round would not have ended within the session. Round 3's database went on to the final stage as the partition's layout (by hand, as ``ECO_ALLOW_UNMET=1`` would let the rule do), with 14 pins over the 300 ps target: all loads of ``u_operand_collector/net13331`` at FF, at 300.3 to 304.8 ps (the flow's extraction with sign-off's FF Liberty), under Liberty's 320 ps; none at SS.
+Its input read setup +11.5 ps, hold +8.1 ps and 14 pins over 300 ps of slew, the figures that round 3's session had read after routing, so the target missed on slew alone. It split one more net (``u_operand_collector/net13331``, 105 loads, 305 ps, 4 buffers) and was stopped before its router, since its routing and a fifth round would not have ended within the session. Round 3's database, which round 4 had timed, went on to the final stage as the partition's layout by hand. The rule of commit b31f6ff with ``ECO_ALLOW_UNMET=1`` would instead have taken round 4's routed and untimed output; the rule since commit 71e09ae, with ``ECO_ALLOW_UNMET=1``, takes round 3's database as this run did. It went on with 14 pins over the 300 ps target: all loads of ``u_operand_collector/net13331`` at FF, at 300.3 to 304.8 ps (the flow's extraction with sign-off's FF Liberty), under Liberty's 320 ps; none at SS.
 
 Sign-off
 --------

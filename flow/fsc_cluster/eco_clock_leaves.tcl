@@ -12,7 +12,8 @@
 # 60 ps. Chains of leaf buffers toward the copies (cluster-eco-2) mended
 # the slew but put the copies 30 to 150 ps after the ring node's registers
 # and the ring_clk skew at 154.2 ps at SS against 100 ps. So each register
-# on a leaf that stands farther than ECO_CLOCK_REACH from its leaf driver
+# on a leaf that stands farther than ECO_CLOCK_REACH from the tree's leaf
+# buffer (through any buffer that an earlier round of this repair put in)
 # and within it from a partition's ring_clk trunk end moves onto that
 # trunk: its clock then arrives with the partition's pin, between the ring
 # node's registers and the partition's own (in cluster-eco-2 at SS: 200 to
@@ -88,6 +89,19 @@ proc eco_clock_driver {net} {
   }
   return ""
 }
+# The tree's own driver of a net: up through the buffers that an earlier
+# round of this repair put in (ring_clk_leaf_*) to the clock tree's buffer
+proc eco_clock_source {net} {
+  set driver [eco_clock_driver $net]
+  while {$driver ne "" && [string match ring_clk_leaf_* [[$driver getInst] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [eco_clock_driver [$input getNet]]
+  }
+  return $driver
+}
 
 set eco_clock_tapped 0
 set trunks [eco_clock_trunks $block]
@@ -95,7 +109,7 @@ foreach net [eco_clock_tree_nets $block ring_clk] {
   if {$net in $trunks} {
     continue
   }
-  set driver [eco_clock_driver $net]
+  set driver [eco_clock_source $net]
   if {$driver eq ""} {
     continue
   }
