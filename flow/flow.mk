@@ -28,10 +28,11 @@ endef
 # round finds its input meeting the stage's targets (met) or meets them by
 # flavour swaps alone (swapped); a round that repaired and routed again
 # (routed) is timed by the next. Round ECO_ROUNDS only times its input
-# (ECO_TIME_ONLY): it passes it on if it meets the targets or the swaps
-# meet them, and otherwise reads it as unmet, and the stage fails unless
-# ECO_ALLOW_UNMET = 1, which passes that timed input on. So the database
-# that becomes 5_route.odb is always one that a round has timed.
+# (ECO_TIME_ONLY) and changes no wire: it passes it on if it meets the
+# targets or the swaps meet them, and otherwise reads it as unmet (with
+# any swaps that gain setup), and the stage fails unless ECO_ALLOW_UNMET
+# = 1, which passes that timed database on. So the database that becomes
+# 5_route.odb is always one that a round has timed.
 ECO_ROUNDS ?= 4
 ECO_ALLOW_UNMET ?= 0
 define eco_rounds
@@ -41,7 +42,6 @@ define eco_rounds
 	    $(call orfs,$(1),$(3) run RUN_SCRIPT=flow/route_hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round) || exit 1; \
 	  status=$$(cat build/$(1)/results/5_4_eco_$$round.status) || exit 1; \
 	  echo "ECO round $$round of $(1): $$status"; \
-	  [ "$$status" = unmet ] && break; \
 	  input=5_4_eco_$$round.odb; \
 	  [ "$$status" = routed ] || break; \
 	done; \
@@ -49,7 +49,7 @@ define eco_rounds
 	  echo "ECO of $(1): round $$round routed again and is not timed" >&2; exit 1; \
 	fi; \
 	if [ "$$status" = unmet ] && [ "$(ECO_ALLOW_UNMET)" != 1 ]; then \
-	  echo "ECO of $(1): round $$round, the last (ECO_ROUNDS), timed $$input and found it short of the targets" >&2; exit 1; \
+	  echo "ECO of $(1): round $$round, the last (ECO_ROUNDS), timed its input and found it short of the targets" >&2; exit 1; \
 	fi; \
 	cp build/$(1)/results/$$input build/$(1)/results/5_route.odb
 endef

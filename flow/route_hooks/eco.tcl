@@ -156,7 +156,14 @@ proc eco_vt_swap {} {
   }
   return $swapped
 }
-if {[eco_met $figures {hold slew}]} {
+# The last round (ECO_TIME_ONLY = 1) only times, and repairs nothing that
+# moves a wire: it tries the flavour swaps on its input's failing setup
+# paths even when hold or slew miss as well, and keeps them if setup gains
+# while hold and slew end no worse. Its input, with any swaps that stand,
+# is written and read as unmet, so that no database routed after its last
+# repair goes on untimed.
+set time_only [expr {[info exists ::env(ECO_TIME_ONLY)] && $::env(ECO_TIME_ONLY) == 1}]
+if {[eco_met $figures {hold slew}] || ($time_only && ![eco_met $figures setup])} {
   set swapped [eco_vt_swap]
   set after [eco_figures "after [llength $swapped] flavour swaps"]
   if {[eco_met $after {setup hold slew}]} {
@@ -167,18 +174,24 @@ if {[eco_met $figures {hold slew}]} {
     utl::info FLW 965 "ECO: [llength $swapped] cells swapped to SLVT meet the targets; no wire changed."
     exit
   }
-  foreach swap [lreverse $swapped] {
-    [lindex $swap 0] swapMaster [lindex $swap 1]
+  if {$time_only && [llength $swapped] && [dict get $after setup] > [dict get $figures setup]
+      && [dict get $after hold] >= min([dict get $figures hold], $target_hold)
+      && [dict get $after slew] <= [dict get $figures slew]} {
+    set figures $after
+    utl::info FLW 992 "ECO: [llength $swapped] cells swapped to SLVT gain setup and keep hold and slew; they stand."
+  } else {
+    foreach swap [lreverse $swapped] {
+      [lindex $swap 0] swapMaster [lindex $swap 1]
+    }
+    utl::info FLW 966 "ECO: flavour swaps alone miss the targets; undone."
   }
-  utl::info FLW 966 "ECO: flavour swaps alone miss the targets; undone."
 }
-
-# The last round (ECO_TIME_ONLY = 1) only times: its input, short of the
-# targets, is read as unmet and nothing is written, so that no database
-# routed after its last repair goes on untimed.
-if {[info exists ::env(ECO_TIME_ONLY)] && $::env(ECO_TIME_ONLY) == 1} {
+if {$time_only} {
+  report_clock_tree 5_4_eco_timed
+  eco_paths timed
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   eco_status unmet
-  utl::info FLW 989 "ECO: the input misses the targets and this round only times; read as unmet."
+  utl::info FLW 989 "ECO: the input misses the targets and this round only times; read as unmet and written with the swaps that stand."
   exit
 }
 
