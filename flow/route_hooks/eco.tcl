@@ -123,24 +123,33 @@ if {[eco_met $figures {setup hold slew}]} {
 
 # Setup alone: the cells of each failing path change flavour in place,
 # LVT to SLVT (the same footprint, pins and layout but the threshold
-# implant), so no wire moves and the extraction stays valid. Registers,
-# clock gates and the clock tree keep theirs. Passes until setup meets or
-# a pass changes nothing; the swaps stand only if hold still meets.
+# implant), so no wire moves and the extraction stays valid. Clock gates,
+# the clock tree and launching registers keep theirs; the register that
+# captures a failing path may change too, for its setup time, which is
+# large behind a slow input slew (cluster-eco-3's only failing endpoint,
+# u_fetch_crossbar/request_row[22], took 50.1 ps of setup time at 245 ps
+# of slew from u_seq2's fetch_req_pc[8], and no other cell on its path
+# can change). Passes until setup meets or a pass changes nothing; the
+# swaps stand only if hold still meets.
 proc eco_vt_swap {} {
   set db [ord::get_db]
   set swapped {}
   for {set pass 0} {$pass < 10} {incr pass} {
     set count [llength $swapped]
     foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::target_setup] {
-      foreach pin [[$end path] pins] {
+      set pins [[$end path] pins]
+      foreach pin $pins {
         set term [sta::sta_to_db_pin $pin]
         if {$term eq "NULL" || $term eq ""} {
           continue
         }
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]
-            || [sta::is_clock $pin] || [$inst isDoNotTouch]} {
+        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [sta::is_clock $pin] || [$inst isDoNotTouch]} {
+          continue
+        }
+        set capture [expr {$pin eq [lindex $pins end] && [regexp {^(DFF|SDF)} $base]}]
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $base] && !$capture} {
           continue
         }
         set flavour [$db findMaster ${base}_ASAP7_75t_SL]
