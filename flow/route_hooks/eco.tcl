@@ -137,6 +137,7 @@ proc eco_vt_swap {} {
   for {set pass 0} {$pass < 10} {incr pass} {
     set count [llength $swapped]
     foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::target_setup] {
+      # The path's pins run from its endpoint back to the clock source
       set pins [[$end path] pins]
       foreach pin $pins {
         set term [sta::sta_to_db_pin $pin]
@@ -148,7 +149,7 @@ proc eco_vt_swap {} {
         if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [sta::is_clock $pin] || [$inst isDoNotTouch]} {
           continue
         }
-        set capture [expr {$pin eq [lindex $pins end] && [regexp {^(DFF|SDF)} $base]}]
+        set capture [expr {$pin eq [lindex $pins 0] && [regexp {^(DFF|SDF)} $base]}]
         if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $base] && !$capture} {
           continue
         }
