@@ -59,7 +59,7 @@ build/fsc_cluster/results/5_3_fillcell.odb: build/fsc_cluster/stamps/detailed_ro
 # clock roots (fsc_cluster/eco_link_clocks.tcl) as hooks of the shared
 # script. A round that repairs takes about two hours at 12 threads.
 build/fsc_cluster/stamps/eco: build/fsc_cluster/results/5_3_fillcell.odb flow-force
-	$(call stamp,$@,build/fsc_cluster/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/eco_rc_nets.tcl flow/route_hooks/clock_report.tcl \
+	$(call stamp,$@,build/fsc_cluster/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/eco_apply.tcl flow/route_hooks/eco_rc_nets.tcl flow/route_hooks/clock_report.tcl \
 	  flow/fsc_cluster/eco_route.tcl flow/fsc_cluster/eco_clock_leaves.tcl flow/fsc_cluster/eco_link_clocks.tcl $(CLUSTER_TREE_VIEWS) \
 	  constraints/fsc_cluster.flow.sdc constraints/fsc_cluster.func.sdc,$(call cluster_route_settings,Detailed route,Final); echo CLUSTER_ECO_STAGE=$(CLUSTER_ECO_STAGE) CLUSTER_ECO_REROUTE=$(CLUSTER_ECO_REROUTE) ECO_ROUNDS=$(ECO_ROUNDS))
 

@@ -32,7 +32,8 @@ endef
 # targets or the swaps meet them, and otherwise reads it as unmet (with
 # any swaps that gain setup), and the stage fails unless ECO_ALLOW_UNMET
 # = 1, which passes that timed database on. So the database that becomes
-# 5_route.odb is always one that a round has timed.
+# 5_route.odb is always one that a round has timed. A round that routes
+# nothing lists its swaps, and eco_apply.tcl writes them onto its input.
 ECO_ROUNDS ?= 4
 ECO_ALLOW_UNMET ?= 0
 define eco_rounds
@@ -42,6 +43,10 @@ define eco_rounds
 	    $(call orfs,$(1),$(3) run RUN_SCRIPT=flow/route_hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round) || exit 1; \
 	  status=$$(cat build/$(1)/results/5_4_eco_$$round.status) || exit 1; \
 	  echo "ECO round $$round of $(1): $$status"; \
+	  if [ "$$status" != routed ]; then \
+	    ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_$$round.odb \
+	      $(call orfs,$(1),$(3) run RUN_SCRIPT=flow/route_hooks/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_$${round}_apply) || exit 1; \
+	  fi; \
 	  input=5_4_eco_$$round.odb; \
 	  [ "$$status" = routed ] || break; \
 	done; \

@@ -47,7 +47,7 @@ build/fsc_seq/results/5_3_fillcell.odb: build/fsc_seq/stamps/detailed_route
 ECO_LATER_REROUTE ?= all
 ECO_LATER_CORES ?= 12
 build/fsc_seq/stamps/eco: build/fsc_seq/results/5_3_fillcell.odb flow-force
-	$(call stamp,$@,build/fsc_seq/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/eco_rc_nets.tcl flow/route_hooks/clock_report.tcl \
+	$(call stamp,$@,build/fsc_seq/stamps/detailed_route flow/route_hooks/eco.tcl flow/route_hooks/eco_apply.tcl flow/route_hooks/eco_rc_nets.tcl flow/route_hooks/clock_report.tcl \
 	  constraints/fsc_seq.flow.sdc constraints/fsc_seq.func.sdc,$(call route_settings,Detailed route,Final); echo ECO_STAGE=$(ECO_STAGE) ECO_ROUNDS=$(ECO_ROUNDS) ECO_LATER_REROUTE=$(ECO_LATER_REROUTE) ECO_LATER_CORES=$(ECO_LATER_CORES))
 
 build/fsc_seq/results/5_route.odb: build/fsc_seq/stamps/eco

@@ -12,8 +12,9 @@
 # global routing adds wire and skew, and its own hold pass is left out
 # (six seconds an endpoint, global_route_repair.tcl). This stage closes
 # hold where sign-off measures it. Input: ECO_INPUT (a routed and filled
-# database), output: ECO_OUTPUT, with the round's verdict in
-# ECO_OUTPUT's name with .status (met, swapped, routed, or unmet in a
+# database), output: ECO_OUTPUT (written here by a round that routes,
+# otherwise by eco_apply.tcl from the round's swap list, .swaps), with the
+# round's verdict in ECO_OUTPUT's name with .status (met, swapped, routed, or unmet in a
 # round that only times) and reports under REPORTS_DIR/5_4_eco_*.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
@@ -108,6 +109,19 @@ proc eco_status {status} {
   puts $stream $status
   close $stream
 }
+# A round that routes nothing writes no database from this session: its
+# extraction has dropped the router's patch wires (cluster-eco-3's first
+# final database, written so, read 32,634 M2 minimum-area misses in
+# sign-off's routing check). It lists its flavour swaps instead, and
+# flow/route_hooks/eco_apply.tcl writes them onto a fresh reading of the
+# routed input.
+proc eco_swaps {swapped} {
+  set stream [open $::stem.swaps w]
+  foreach swap $swapped {
+    puts $stream [list [[lindex $swap 0] getName] [[[lindex $swap 0] getMaster] getName]]
+  }
+  close $stream
+}
 
 extract_and_read 5_4_eco_before
 report_clock_tree 5_4_eco_before
@@ -115,7 +129,7 @@ eco_paths before
 set figures [eco_figures "routed input"]
 
 if {[eco_met $figures {setup hold slew}]} {
-  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  eco_swaps {}
   eco_status met
   utl::info FLW 964 "ECO: the routed input meets the targets; written unchanged."
   exit
@@ -170,7 +184,7 @@ proc eco_vt_swap {} {
 # moves a wire: it tries the flavour swaps on its input's failing setup
 # paths even when hold or slew miss as well, and keeps them if setup gains
 # while hold and slew end no worse. Its input, with any swaps that stand,
-# is written and read as unmet, so that no database routed after its last
+# is listed and read as unmet, so that no database routed after its last
 # repair goes on untimed.
 set time_only [expr {[info exists ::env(ECO_TIME_ONLY)] && $::env(ECO_TIME_ONLY) == 1}]
 if {[eco_met $figures {hold slew}] || ($time_only && ![eco_met $figures setup])} {
@@ -179,7 +193,7 @@ if {[eco_met $figures {hold slew}] || ($time_only && ![eco_met $figures setup])}
   if {[eco_met $after {setup hold slew}]} {
     report_clock_tree 5_4_eco_swapped
     eco_paths swapped
-    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    eco_swaps $swapped
     eco_status swapped
     utl::info FLW 965 "ECO: [llength $swapped] cells swapped to SLVT meet the targets; no wire changed."
     exit
@@ -193,13 +207,14 @@ if {[eco_met $figures {hold slew}] || ($time_only && ![eco_met $figures setup])}
     foreach swap [lreverse $swapped] {
       [lindex $swap 0] swapMaster [lindex $swap 1]
     }
+    set swapped {}
     utl::info FLW 966 "ECO: flavour swaps alone miss the targets; undone."
   }
 }
 if {$time_only} {
   report_clock_tree 5_4_eco_timed
   eco_paths timed
-  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  eco_swaps [expr {[info exists swapped] ? $swapped : {}}]
   eco_status unmet
   utl::info FLW 989 "ECO: the input misses the targets and this round only times; read as unmet and written with the swaps that stand."
   exit
