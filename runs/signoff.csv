@@ -1,18 +1,18 @@
 name,figure,value
 fsc_cluster,bench_issue_permille,805
-fsc_cluster,cell_area_um2,5756.14
+fsc_cluster,cell_area_um2,5738.69
 fsc_cluster,core_area_um2,145422
 fsc_cluster,die_area_um2,145802
 fsc_cluster,excepted_endpoints,38
 fsc_cluster,exceptions,14
-fsc_cluster,hold_slack_ns,-0.01818
+fsc_cluster,hold_slack_ns,0.000946
 fsc_cluster,max_delays_ns,1.0667
 fsc_cluster,period_ns,1.0667
-fsc_cluster,power_mw,347.93
-fsc_cluster,setup_slack_ns,0.033426
-fsc_cluster,synth_cells,21271
+fsc_cluster,power_mw,347.652
+fsc_cluster,setup_slack_ns,0.00458
+fsc_cluster,synth_cells,20920
 fsc_cluster,timed_endpoints,44614
-fsc_cluster,wire_length_um,1.13561e+06
+fsc_cluster,wire_length_um,1.08859e+06
 fsc_seq,bench_issue_permille,805
 fsc_seq,cell_area_um2,7607.61
 fsc_seq,core_area_um2,25789.8
