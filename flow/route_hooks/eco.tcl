@@ -216,7 +216,7 @@ if {$time_only} {
   eco_paths timed
   eco_swaps [expr {[info exists swapped] ? $swapped : {}}]
   eco_status unmet
-  utl::info FLW 989 "ECO: the input misses the targets and this round only times; read as unmet and written with the swaps that stand."
+  utl::info FLW 989 "ECO: the input misses the targets and this round only times; read as unmet, its swaps that stand listed."
   exit
 }
 
