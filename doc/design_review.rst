@@ -89,7 +89,7 @@ Architecture findings
      - The top's link registers and a partition's port registers share only the clock trunk, so OCV on 285 ps of separate clock path leaves 5 to 15 ps of hold margin at FF.
      - medium
      - Link registers tap their partition's clock branch with skew to the port registers within 15 ps at SS and FF, and the partition keeps 5 ps of hold margin of its own.
-     - flat timing at FF across the hierarchy and the clock measure's link skew (runs cluster-route-4 and cluster-route-5, ``make flat-timing`` and ``make clock-tree`` on the final netlists: in cluster-route-5 link skew 60 to 94 ps at SS and 82 to 107 ps at FF against 15 ps, and hold -20.1 ps at FF flat, against 61 to 105 ps and -34.5 ps in cluster-route-4; on release 1.0 link skew is 56 to 74 ps at SS and 78 to 90 ps at FF, and the worst flat hold across an edge is -5.9 ps at FF, so the finding is not yet closed)
+     - flat timing at FF across the hierarchy and the clock measure's link skew (runs cluster-route-4 and cluster-route-5, ``make flat-timing`` and ``make clock-tree`` on the final netlists: in cluster-route-5 link skew 60 to 94 ps at SS and 82 to 107 ps at FF against 15 ps, and hold -20.1 ps at FF flat, against 61 to 105 ps and -34.5 ps in cluster-route-4; on release 1.0 link skew is 56 to 74 ps at SS and 78 to 90 ps at FF, and the worst flat hold across an edge is -5.9 ps at FF; on seq-eco-4 with cluster-eco-3 link skew is 54.8 to 72.3 ps at SS and 71.2 to 77.5 ps at FF and flat hold -0.6 ps at FF at one scan input in the top, so the finding is not yet closed)
    * - S1
      - Held. A ring reset alone returned the generation to 0 while the groups in flight went on. After any earlier core reset their lane results and texels carried a generation that was no longer current, were dropped, and the groups waited forever.
      - high
