@@ -3,7 +3,7 @@ Integration
 
 ``fsc_cluster`` is a hard block of 438.318 x 332.64 um with one supply, two clocks and two asynchronous resets. Its layout holds the four copies of the partition ``fsc_seq`` (``u_seq0`` and ``u_seq1`` in the north row, ``u_seq2`` and ``u_seq3`` in the south row), merged from the partition's own layout. Signals route on M2 to M7, M8 and M9 carry only power, and the block's supply pins are its M9 straps, on which the chip's bumps land. What each port carries and when is in the Interface document, and the Floorplan document derives the outline, the pin plan and the budgets used below.
 
-The design is not signed off. ``make handoff`` makes the hand-off views from the final databases of the build, and each figure below names the run that made it: release 1.0, or the layout of the reset repair (runs seq-route-7 and cluster-route-9, then seq-eco-4 for the partition and cluster-eco-2 for the top, which the build holds).
+The design is not signed off. ``make handoff`` makes the hand-off views from the final databases of the build, and each figure below names the run that made it: release 1.0, or the layout of the reset repair (runs seq-route-7 and cluster-route-9, then seq-eco-4 for the partition and cluster-eco-3 for the top, which the build holds).
 
 Pins
 ----
@@ -325,23 +325,28 @@ These figures depend on the final layout, which the hand-off reads. Each value i
    * - ``clk`` insertion to any flop (SS)
      - 595 ps
      - ``make clock-tree``'s script
-     - 593.7 ps
-     - seq-eco-4, cluster-eco-2
+     - 600.0 ps
+     - seq-eco-4, cluster-eco-3
    * - ``clk`` skew (SS, FF)
      - 100 ps
      - ``make clock-tree``'s script
-     - 96.7, 96.8 ps
-     - seq-eco-4, cluster-eco-2
+     - 88.9, 91.5 ps
+     - seq-eco-4, cluster-eco-3
+   * - ``ring_clk`` skew (SS, FF)
+     - 100 ps
+     - ``make clock-tree``'s script
+     - 88.9, 59.6 ps
+     - seq-eco-4, cluster-eco-3
    * - setup slack, functional mode (SS)
      - 0
      - sign-off, ``make flat-timing``'s script
-     - partition +11.5 ps, top +2.0 ps, flat -33.1 ps
-     - seq-eco-4, cluster-eco-2
+     - partition +11.5 ps, top +4.6 ps, flat -32.1 ps
+     - seq-eco-4, cluster-eco-3
    * - hold slack (FF)
      - 0
      - sign-off, ``make flat-timing``'s script
-     - partition +8.1 ps, top +0.4 ps, flat -1.7 ps
-     - seq-eco-4, cluster-eco-2
+     - partition +8.1 ps, top +0.9 ps, flat -0.6 ps
+     - seq-eco-4, cluster-eco-3
    * - sign-off verdict of ``fsc_seq``
      - SIGNOFF PASS
      - ``signoff run``
@@ -350,7 +355,7 @@ These figures depend on the final layout, which the hand-off reads. Each value i
    * - sign-off verdict of ``fsc_cluster``
      - SIGNOFF PASS
      - ``signoff run``
-     - none: the IR check ended in neither of two runs; slack, electrical and clocks open, levels cannot pass on the partition's OPEN run, the rest pass
-     - cluster-route-9
+     - none on the final database, where slack, clocks, routing and LVS pass and slew is open; SIGNOFF FAIL (23 passed; routing, DRC and LVS failed on missing patch wires; IR drop, slew and levels open) on the first final database, without the router's patch wires
+     - cluster-eco-3
 
 The hand-off of release 1.0 was made from its final databases by ``make handoff`` (19 files, listed with their sizes and MD5 in ``MANIFEST``). The top's GDS holds the partitions merged (164.5 MB), and the partition's LEF gives ``VDD`` and ``VSS`` as 32 shapes each on M6. The block is not signed off, so these views carry the misses listed in the README. On cluster-route-9's final database the block's LEF rule (``make build/handoff/fsc_cluster/fsc_cluster.lef``) wrote ``VDD`` and ``VSS`` as 450 and 451 shapes on M9 and a pin for each of the 5,591 signal ports; the whole hand-off was not made from that layout.

@@ -126,7 +126,7 @@ spine (top's own cells)         1.45   1.45   input buffers and fill at the sout
 ``u_seq2`` with the partition   2.72   2.74   top's share plus the partition's worst
 =============================== ====== ====== =====================================================
 
-The partition's worst moved from the return queue column (cleared, seq-ir-2) to ``g_bank[3].u_bank/u_data_gate/delaybuf_7_clk`` at (77.81, 74.25) um, one of the delay buffers that the tree builder put side by side behind bank 3's data gate, which is open in every cycle of the virus window. Sign-off read 0.436% and 0.463% there against 0.4%. The top passes its 2.5% and every partition its 3.0% together; the south partitions, which keep the core's M7 pairs because the north partitions' lane links cross them on M7, read about 0.8 points more than the north ones. Sign-off's ``ir`` check on cluster-route-8 stopped on release 1.0's bump points, which no longer lie on the M9 straps. On cluster-eco-2, with the feed points at the grid's nodes (``make power-sources``), the check alone ended in 1 h 53 min and reads 2.704% on ``VDD`` and 2.687% on ``VSS`` against 2.0%, at ``u_seq2``'s pins (``runs/cluster-eco-2.rst``).
+The partition's worst moved from the return queue column (cleared, seq-ir-2) to ``g_bank[3].u_bank/u_data_gate/delaybuf_7_clk`` at (77.81, 74.25) um, one of the delay buffers that the tree builder put side by side behind bank 3's data gate, which is open in every cycle of the virus window. Sign-off read 0.436% and 0.463% there against 0.4%. The top passes its 2.5% and every partition its 3.0% together; the south partitions, which keep the core's M7 pairs because the north partitions' lane links cross them on M7, read about 0.8 points more than the north ones. Sign-off's ``ir`` check on cluster-route-8 stopped on release 1.0's bump points, which no longer lie on the M9 straps. On cluster-eco-2, with the feed points at the grid's nodes (``make power-sources``), the check alone ended in 1 h 53 min and reads 2.704% on ``VDD`` and 2.687% on ``VSS`` against 2.0%, at ``u_seq2``'s pins (``runs/cluster-eco-2.rst``); on cluster-eco-3 it reads 2.7047% and 2.712% there (``runs/cluster-eco-3.rst``).
 
 Run cluster-ir-1 found how the solver draws a partition's current at the top: one terminal node at the centre of each pin shape, all joined to the instance's node. The partition's pins are full-width M6 straps, so its whole current enters each strap at its middle and runs along the 0.288 um strap to the nearest M7 pair. Once M8 and M9 are dense, that run is most of the top's figure at a partition, and it belongs to the partition, whose own run feeds its cells from the same straps held at the supply. With the straps cut into 5.4 um pieces (the partition's grid taken as ideal), the partitions read 0.07 to 0.22% on the same grid. The figures above are by the whole straps, as sign-off reads them; the two bound the top's share at a partition.
 

@@ -406,5 +406,15 @@ One row for each run that decided something, failed ones too. Figures are at the
      -  
      - 0 (router)
      - 7,608 (round 3)
+   * - cluster-eco-3
+     - fsc_cluster
+     - cdae910, e447c6a
+     - top's ECO rounds 2 (every net routed again) and 3 (timing and flavour swaps only) on cluster-eco-2's first round, on seq-eco-4's views; final database and GDS; sign-off
+     - +4.6 (final report)
+     - 0
+     - +0.9 at FF (final report)
+     -  
+     - 0 (router)
+     - 5,739 (final)
 
 Each run has its record beside this file, under the run's name. Release 1.0 (commit 80b0de0, ``make signoff`` from a clean checkout) repeated seq-route-5 and cluster-route-7 figure for figure at every stage, and ``signoff.csv`` holds the figures of its sign-off runs (``--record``), written by the sign-off command. ``release-1.0.rst`` gives its verdicts and the project's measures.
